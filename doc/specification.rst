@@ -1,0 +1,322 @@
+Jarvis-EVT specification
+========================
+
+Jarvis-EVT evaluates the operations of a compiled RTL design on four-state 64-bit words. The top
+(``evt_top``) holds eight ports. Each port keeps up to 128 operations in rank order in its queue, marks
+the ones that are ready, and issues one operation every second cycle to its own evaluator tile
+(``evt_tile``), with the operands and the old value of the destination read from its two signal banks.
+The tile computes the result, flags whether it differs from the old value and returns it on a credit
+link. The port writes the result back, a sensitivity walker reads the list of the changed signal, and
+the woken operations become ready. Peak rate is four operations per cycle.
+
+Formats, ports and registers are in the interface guide (Interfaces and registers). This guide gives
+the behaviour behind them.
+
+Time steps
+----------
+
+The host loads the queues, signal banks, sensitivity lists and modeled memories while the engine is
+stopped, sets the ready bits of the operations that the step's stimulus wakes, and sends start. The
+engine then runs the step in regions:
+
+1. Active region. Ready operations issue and their results are written back and walked, until the
+   engine is quiet (see Quiescence).
+2. If any tile holds a nonblocking update, the scheduler opens the update region: ``upd_open`` rises
+   on all tiles and no port selects an operation. Each tile sends its buffered updates, which are
+   written back and walked. Wakes set ready bits but nothing issues. Once the engine is quiet again
+   ``upd_open`` falls and the active region resumes.
+3. When the engine is quiet in the active region and every tile shows ``upd_idle``, the step ends. The
+   status word's ``done`` bit is set and the step counter advances.
+
+Select stays blocked from the rise of ``upd_open`` until it falls, so an operation woken by a released
+update never reads a value that another update of the same region has not yet written. An operation
+woken in the update region evaluates in the next active region, and its own nonblocking update waits
+for the next update region.
+
+Tile
+----
+
+The tile takes an operation in two beats (``op_data`` beat 0 {b, a}, beat 1 {old value, c}) and
+returns one result for it. Its units are:
+
+- operand stage: beat registers, width masking and sign extension;
+- logic, reduction and compare;
+- add and multiply, with a ``MUL_WIDTH`` x ``MUL_WIDTH`` multiplier that accepts one pass a cycle;
+- shift and part-select;
+- mux and X-merge;
+- result stage: width mask, change flag, the nonblocking buffer and the result link.
+
+Latency
+~~~~~~~
+
+A non-multiply operation whose beat 0 is registered in the tile's input register at edge t has its
+result in the tile's result register (driving ``res_valid``) no later than edge t+6, when the tile holds
+a credit and no older result is waiting in the result stage. The change flag leaves with the result.
+
+A multiply of width w takes p = n(n+1)/2 passes, with n = ceil(w / ``MUL_WIDTH``). At the planned
+``MUL_WIDTH`` of 32 that is one pass up to 32 bits and three above. A multiply's result leaves no later
+than edge t + 5 + p + (passes still owed to older multiplies at edge t).
+
+Multiply queue and op_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Multiplies wait in order in a queue in front of the multiplier. Other operations never wait for a
+multiply. ``op_ready`` is computed at each edge from the room left in the tile, so that the operation
+being received and one more whole operation can always be taken (Interfaces and registers, Operation
+link). At ``MUL_WIDTH`` 32 a stream of two 64-bit multiplies to one other operation keeps
+``op_ready`` high at one operation every second cycle. A stream of 64-bit multiplies alone runs at one
+every three cycles, and ``op_ready`` paces it.
+
+Nonblocking buffer
+~~~~~~~~~~~~~~~~~~
+
+An operation with ``nb`` set, and every MWR, writes its result into a 16-entry buffer instead of
+returning it, and returns a kind 1 result at once so that its slot is freed. The buffer is keyed by
+destination address, and by memory address for MWR. An update to a key already held replaces the value
+and change flag of that entry. An update that finds the buffer full and no entry for its key is
+dropped, sets the tile's sticky overflow bit, and its kind 1 result carries the overflow flag, which
+sets the port's sticky overflow bit in the status word. At most 16 nonblocking destinations per port
+per region is a programming rule.
+
+While ``upd_open`` is high the buffer drains oldest first, one entry a cycle while credits allow, each as
+a kind 3 result.
+
+Force change
+~~~~~~~~~~~~
+
+With the ring bit ``force_change`` set, every kind 0 and kind 3 result is reported changed, so every
+list is walked. It serves bring-up of compiled programs.
+
+Port
+----
+
+Each port has a 128-bit ready vector and a 128-bit busy vector, the queue (``fakeregfile_128x64``), two
+signal banks (``fakeram_256x128``), a write queue for each bank, a four-entry result buffer and the
+issue pipeline.
+
+Ready and busy
+~~~~~~~~~~~~~~
+
+A wake sets the slot's ready bit. Select takes the lowest slot that is ready and not busy, clears its
+ready bit and sets its busy bit. The busy bit clears when the slot's result has been handled: at once
+for an unchanged result or a kind 1 result, and for a changed result when the walker reports the list
+done. An operation woken twice before it issues is evaluated once. A wake of a busy slot leaves the
+ready bit set, and the slot issues again after its busy bit clears, so an operation never reads an old
+value that its own earlier result is about to replace.
+
+Issue pipeline
+~~~~~~~~~~~~~~
+
+The issue of an operation selected in cycle c runs as follows. Cycle n ends at clock edge n.
+
+===== =====================================================================================
+Cycle Stage
+===== =====================================================================================
+c     select; the queue samples the slot at the end of the cycle
+c+1   queue access, descriptor registered
+c+2   read step 1: bank addresses for A and B, the banks sample
+c+3   bank access, beat 0 registered beside the banks; read step 2: old value (and C)
+c+4   beat 0 crosses into the tile's input register; bank access for step 2, beat 1 registered
+c+5   beat 1 crosses into the tile
+===== =====================================================================================
+
+A read step reads at most one word from each bank. Beat 0 leaves only when the port's registered copy
+of ``op_ready`` allows it. If it must wait, the words wait in the beat registers and the pipeline behind
+them stalls.
+
+Issue rates
+~~~~~~~~~~~
+
+The bank sequencer gives each bank one access a cycle, so two banks offer four accesses in every two
+cycles. An operation's reads are packed into read steps, at most one word a bank a step.
+
+======================================================== ==============================
+Operation                                                Cycles per issue, at best
+======================================================== ==============================
+two sources in opposite banks (A, B, old value)          2
+one source (A, old value)                                2
+two sources in the same bank                             3
+MUX (A, B, C, old value)                                 3
+64-bit MUL stream at ``MUL_WIDTH`` 32                    3, paced by ``op_ready``
+======================================================== ==============================
+
+Writes
+~~~~~~
+
+Each bank has a write queue of four entries, fed by write-backs of changed results and by the copy
+bus. A write takes a cycle in which its bank has no read. When a queue holds three or more entries its
+oldest write goes ahead of issue reads. A read of an address with a write pending takes the newest
+pending word, so no read passes an older write to its address. At most one write-back and one copy
+enter a port's queues in a cycle, and the copy is second.
+
+The port frees a result buffer entry, and returns its credit, once its write has entered the write
+queue and its list has been handed to a walker or the memory controller.
+
+Shared logic
+------------
+
+Router and walkers
+~~~~~~~~~~~~~~~~~~
+
+The router takes a changed result from any port's result buffer, or from the memory controller, to the
+walker of the bank that its pointer selects (bits [9:8]), round robin among requesters at each walker.
+A walker takes one list at a time, reads one entry a cycle and carries the result word for its copies.
+
+In each cycle a walker sends each port at most one wake and the whole engine at most one copy (on the
+shared copy bus, round robin among the walkers and the memory controller). An entry whose targets name
+one port twice takes a cycle more for each repeat. A walker that meets a copy entry after a wake entry
+of the same list sets its sticky order error and still delivers the targets.
+
+When the last target of a list has been sent, the walker sends the source port a done message for the
+slot (or for the update), on a path of the same length as the wakes, so the busy bit clears no earlier
+than the edge at which the last wake lands.
+
+Modeled memory
+~~~~~~~~~~~~~~
+
+Two banks of 256 words hold 512 modeled-memory words, bank selected by address bit 8. A kind 2 result
+passes to the memory controller with its address, old value, destination and pointer. The controller
+reads the word, compares it with the old value, writes the word to the destination through the copy
+bus, and hands the list to the router if the word differs. It then sends the port a done message. A
+kind 3 memory update writes the word, and its list is always walked.
+
+Scheduler and quiescence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Quiescence is decided from state that covers every piece of work without a gap:
+
+- a ready bit covers a woken operation until it is selected;
+- a busy bit covers an operation from select until its result is written and its list has been walked
+  and every wake and copy of that list has landed at its port;
+- a port's update count covers a kind 3 result from its arrival until its list is done;
+- a tile's ``upd_idle`` is low while it holds an update, an operation or an outstanding credit;
+- a write queue covers a write until it reaches the bank, and the copy bus and the walkers' and memory
+  controller's registers cover what they hold.
+
+Every hand-over sets the next cover at the same edge as, or before, the old cover clears. Each port,
+walker and the memory controller reports a quiet flag, registered once, and the tiles' ``upd_idle`` are
+registered once at the port. The scheduler takes the engine as quiet after all flags have been quiet in
+four consecutive cycles, which is longer than the longest path by which a cleared cover can still be
+followed by a new one.
+
+Host controller
+~~~~~~~~~~~~~~~
+
+The host controller decodes commands (Interfaces and registers, Host port), reaches every memory
+through the ports' and walkers' access paths while the engine is stopped, and keeps the status,
+performance and probe registers.
+
+Latency of the wake-up loop
+---------------------------
+
+The loop runs from a changed result in the tile's result register to the woken operation's beat 0 in a
+tile's input register.
+
+===== =============================================================================================
+Cycle Stage
+===== =============================================================================================
+0     the tile's result register drives ``res_*`` across the channel
+1     the port's result buffer holds it; router and walker address logic, the sensitivity bank samples
+2     sensitivity bank access, entry registered beside the bank
+3     wake target crosses the spine, registered at the port
+4     ready bit joins the select, lowest free slot chosen, the queue samples its address
+5     queue access, descriptor registered
+6     bank addresses, the banks sample
+7     bank access, beat 0 registered beside the banks, which drive ``op_data``
+8     beat 0 crosses the channel into the tile's input register
+===== =============================================================================================
+
+The loop takes exactly 8 cycles when all these hold: the result is changed; the target is in the list's
+first entry; A and B of the woken operation lie in opposite banks; the walker is idle and no other
+port requests it in cycle 1; the woken slot is the lowest ready slot of its port and the port's issue
+pipeline and read steps are free; no write queue of the port holds three or more writes; and
+``op_ready`` is high. Each further entry before the target's adds a cycle, and a shared bank for A and B
+adds one. The loop is therefore within 11 cycles for a target in the first three entries with A and B
+in opposite banks, or in the first two entries with A and B in one bank, under the other conditions
+above. The testbench asserts the bound exactly there, with the probe registers.
+
+Program placement rules
+-----------------------
+
+The loader must place each operation's sources A and B in opposite banks and spread destinations evenly
+over both banks of a port. It must keep the lists of signals produced on ports 2k and 2k+1 in
+sensitivity bank k, put copy entries ahead of wake entries, and hold nonblocking destinations to 16 per
+port per region.
+
+A program that breaks a rule still runs correctly. A and B in one bank costs a cycle per issue. A list
+in another port pair's bank competes with that pair at its walker. A misordered list sets the order
+error. Destinations crowded into one bank fill its write queue, whose writes then take cycles from
+issue.
+
+Clocks, resets and modes
+------------------------
+
+===== ========== ============== ==========
+Clock Port       func           shift
+===== ========== ============== ==========
+clk   ``clk``    909 ps         10 ns
+ring  ``ring_clk`` 5 ns         10 ns
+===== ========== ============== ==========
+
+The clocks are asynchronous to each other. In shift mode the test controller drives the shift clock on
+both clock ports, and each chain stays in one clock domain.
+
+Each domain has its own reset, synchronized in that domain by two flops, and every flop resets
+synchronously. A main reset alone clears the ready, busy and update counts, the buffers, write queues,
+walkers, the memory controller and the scheduler. It keeps every SRAM's contents and the ring's
+registers. ``host_in_ready`` and ``op_ready`` are low while it is held, and the applied configuration
+returns to its defaults and is then loaded from the ring's shadows if they hold a configuration. A ring
+reset alone clears the ring's shift registers and shadows and lowers the transfer request. The main
+domain keeps its applied configuration until the next update.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration crosses from the ring to the main domain by a four-phase handshake. The request is high
+exactly while the shadows hold a configuration that may be applied. A ring update lowers the request if
+it is high, waits for the synchronized acknowledge to fall, loads the shadows from the shift register
+and raises the request. The main domain applies the shadows on the synchronized rise of the request
+and raises its acknowledge, and lowers the acknowledge when the request falls. A ring reset lowers the
+request, which is never an edge that applies anything, so a ring reset never changes the applied
+configuration. A main reset lowers the acknowledge, so a request that is still high is seen rising
+again and the shadows are applied after the reset.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+Status crosses from the main domain to the ring by the same four-phase handshake in the other
+direction. The ring domain raises a capture request whenever the last one has been answered. The main
+domain copies its status into a holding register on the request's synchronized rise and raises its
+acknowledge. The ring domain copies the holding register into its status register on the
+acknowledge's synchronized rise. A ring update loads each segment's status bits from that register.
+
+Test and clock gating
+---------------------
+
+Both levels are full scan with ASAP7's mux-D scan flops, which have only an inverted output, so chains
+invert. Chains are stitched by placement within each clock domain. The tile has two ``clk`` chains and
+one ``ring_clk`` chain. At the top, ``scan_in[t]`` of t = 0 to 7 enters tile t's first ``clk`` chain,
+which continues into its second and through the top's registers of port t to ``scan_out[t]``.
+``scan_in[8]`` runs through the top's ring registers and every tile's ring chain in ring order to
+``scan_out[8]``. Chains 9 to 11 hold the top's shared logic.
+
+Clock gates are ICGx1 cells behind ``evt_clock_gate``, with the test enable on ``scan_en``. They cover the
+multiplier, the shifter, the nonblocking buffer and the beat registers in the tile, and the issue and
+result registers of each port and the queue's write clock in the top.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that holds its chip enable low while ``scan_en`` is high.
+
+================ ======================== ===== ====================================
+Wrapper          Macro                    Count Use
+================ ======================== ===== ====================================
+evt_regfile_128x64 fakeregfile_128x64     8     operation queue of each port
+evt_sram_256x128 fakeram_256x128          16    two signal banks of each port
+evt_sram_256x128 fakeram_256x128          2     modeled-memory banks
+evt_sram_256x64  fakeram_256x64           4     sensitivity banks
+================ ======================== ===== ====================================
+
+The macros' views give a 218 ps access, a 50 ps setup and a 50 ps hold, from one typical corner. Sign-off
+derates such a view by 10%, so designs assume 240 ps. Figures that rest on these views are estimates.
