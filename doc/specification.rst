@@ -144,7 +144,9 @@ Writes
 ~~~~~~
 
 Each bank has a write queue of four entries, fed by write-backs of changed results and by the copy
-bus. A write takes a cycle in which its bank has no read. When a queue holds three or more entries its
+bus. A copy never waits: a write-back enters a queue only while that leaves room for a copy in the
+same cycle, so the copy bus is taken at every edge. A write takes a cycle in which its bank has no
+read. When a queue holds three or more entries its
 oldest write goes ahead of issue reads. A read of an address with a write pending takes the newest
 pending word, so no read passes an older write to its address. At most one write-back and one copy
 enter a port's queues in a cycle, and the copy is second.
@@ -177,8 +179,9 @@ Modeled memory
 Two banks of 256 words hold 512 modeled-memory words, bank selected by address bit 8. A kind 2 result
 passes to the memory controller with its address, old value, destination and pointer. The controller
 reads the word, compares it with the old value, writes the word to the destination through the copy
-bus, and hands the list to the router if the word differs. It then sends the port a done message. A
-kind 3 memory update writes the word, and its list is always walked.
+bus, and hands the list to the router if the word differs. The walker's done message then frees the
+slot. For an unchanged word the controller sends the done message itself. A kind 3 memory update
+writes the word, and its list is always walked.
 
 Scheduler and quiescence
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +196,9 @@ Quiescence is decided from state that covers every piece of work without a gap:
 - a write queue covers a write until it reaches the bank, and the copy bus and the walkers' and memory
   controller's registers cover what they hold.
 
-Every hand-over sets the next cover at the same edge as, or before, the old cover clears. Each port,
+Every hand-over sets the next cover at the same edge as, or before, the old cover clears. Ready bits
+count as a cover only in the active region. In the update region they only wait, so the region closes
+when every other cover has cleared. Each port,
 walker and the memory controller reports a quiet flag, registered once, and the tiles' ``upd_idle`` are
 registered once at the port. The scheduler takes the engine as quiet after all flags have been quiet in
 four consecutive cycles, which is longer than the longest path by which a cleared cover can still be
@@ -266,8 +271,10 @@ synchronously. A main reset alone clears the ready, busy and update counts, the 
 walkers, the memory controller and the scheduler. It keeps every SRAM's contents and the ring's
 registers. ``host_in_ready`` and ``op_ready`` are low while it is held, and the applied configuration
 returns to its defaults and is then loaded from the ring's shadows if they hold a configuration. A ring
-reset alone clears the ring's shift registers and shadows and lowers the transfer request. The main
-domain keeps its applied configuration until the next update.
+reset alone clears the ring's shift registers and lowers the transfer request. It keeps the shadows,
+because a request that is still crossing may be applied after the reset, and it must then find the
+configuration that it announced. The main domain keeps its applied configuration until the next
+update.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -280,6 +287,9 @@ and raises its acknowledge, and lowers the acknowledge when the request falls. A
 request, which is never an edge that applies anything, so a ring reset never changes the applied
 configuration. A main reset lowers the acknowledge, so a request that is still high is seen rising
 again and the shadows are applied after the reset.
+
+The handshake needs at least two ``clk`` edges in every ``ring_clk`` period, so that a request rise is
+synchronized before the ring domain can lower it. At 909 ps against 5 ns there are five.
 
 Status crossing
 ~~~~~~~~~~~~~~~
