@@ -1,0 +1,215 @@
+# Scan chains stitched by placement
+
+set block [ord::get_db_block]
+
+# Find the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set next "NULL"
+        foreach term [$driver getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {[$term isInputSignal] && $pin in {CLK A}} {
+                set next [$term getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Follow a net through one buffer or inverter that has a single load
+proc through_one_gate {net} {
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+        return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x} $master]} {
+        return $net
+    }
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getNet]
+        }
+    }
+    return $net
+}
+
+proc term {inst pin} {
+    return [$inst findITerm $pin]
+}
+
+# Group the scan flops by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set port [clock_port [term $inst CLK]]
+    if {$port eq ""} {
+        error "tile_scan_stitch: no clock port found for [$inst getName]"
+    }
+    dict lappend domains $port $inst
+}
+dict for {port flops} $domains {
+    puts "tile_scan_stitch: [llength $flops] scan flops on $port"
+}
+foreach port [dict keys $domains] {
+    if {$port ni {clk ring_clk}} {
+        error "tile_scan_stitch: scan flops on an unexpected clock $port"
+    }
+}
+
+# Keep flop-to-flop stages together (synchronizers), so that no stage but the
+# last of a synchronizer feeds anything but the next stage
+set ::scan_next_stage [dict create]
+set ::scan_has_previous [dict create]
+foreach inst [concat {*}[dict values $domains]] {
+    set out [[term $inst QN] getNet]
+    if {$out eq "NULL"} continue
+    set net [through_one_gate $out]
+    set loads [lmap t [$net getITerms] {expr {[$t isInputSignal] ? $t : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set load [lindex $loads 0]
+    set other [$load getInst]
+    if {[[$load getMTerm] getName] ne "D" || ![string match SDFH* [[$other getMaster] getName]]} continue
+    if {[clock_port [term $other CLK]] ne [clock_port [term $inst CLK]]} continue
+    if {[dict exists $::scan_has_previous $other]} continue
+    dict set ::scan_next_stage $inst $other
+    dict set ::scan_has_previous $other 1
+}
+
+# Segments start at a flop with no previous stage
+proc segments_of {flops} {
+    set segments {}
+    foreach inst $flops {
+        if {[dict exists $::scan_has_previous $inst]} continue
+        set segment [list $inst]
+        while {[dict exists $::scan_next_stage $inst]} {
+            set inst [dict get $::scan_next_stage $inst]
+            lappend segment $inst
+        }
+        lappend segments $segment
+    }
+    return $segments
+}
+
+# Order segments in a U: north along the east band, back south along the west band
+proc u_order {segments} {
+    set xs [lsort -integer [lmap s $segments {[[lindex $s 0] getBBox] xMin}]]
+    set split [lindex $xs [expr {[llength $xs] / 2}]]
+    set east {}
+    set west {}
+    foreach segment $segments {
+        set box [[lindex $segment 0] getBBox]
+        set key [list [$box yMin] [$box xMin] $segment]
+        if {[$box xMin] >= $split} {
+            lappend east $key
+        } else {
+            lappend west $key
+        }
+    }
+    set ordered {}
+    foreach key [lsort -integer -index 0 $east] {
+        lappend ordered {*}[lindex $key 2]
+    }
+    foreach key [lsort -integer -decreasing -index 0 $west] {
+        lappend ordered {*}[lindex $key 2]
+    }
+    return $ordered
+}
+
+# Split the clk domain into an east and a west chain of even length
+set main_segments [lsort -command {apply {{a b} {
+    expr {[[[lindex $b 0] getBBox] xMin] - [[[lindex $a 0] getBBox] xMin]}
+}}} [segments_of [dict get $domains clk]]]
+set total [llength [dict get $domains clk]]
+set east_chain {}
+set west_chain {}
+foreach segment $main_segments {
+    if {[llength $east_chain] < $total / 2} {
+        lappend east_chain $segment
+    } else {
+        lappend west_chain $segment
+    }
+}
+set chains [list [u_order $east_chain] [u_order $west_chain] [u_order [segments_of [dict get $domains ring_clk]]]]
+
+# Find the net behind an input port, past its port buffer
+proc port_input_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return [through_one_gate $net]
+}
+
+# Connect the enables
+set enable_net [port_input_net scan_en]
+set gate_enables [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? [[term $inst SE] getNet] : [continue]}
+}]
+if {[llength $gate_enables]} {
+    set enable_net [lindex $gate_enables 0]
+}
+foreach inst [concat {*}[dict values $domains]] {
+    [term $inst SE] connect $enable_net
+}
+
+# Stitch each chain from scan_in[k] to scan_out[k]; chains invert, as SDFH has only QN
+set index 0
+foreach chain $chains {
+    set previous [port_input_net "scan_in\[$index\]"]
+    foreach inst $chain {
+        [term $inst SI] connect $previous
+        set previous [[term $inst QN] getNet]
+    }
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set old [$bterm getNet]
+    set driver ""
+    if {$old ne "NULL"} {
+        foreach t [$old getITerms] {
+            if {[$t isOutputSignal]} {
+                set driver [$t getInst]
+            }
+        }
+    }
+    if {$driver ne "" && [regexp {^BUFx} [[$driver getMaster] getName]]} {
+        set input [term $driver A]
+        set tie [$input getNet]
+        $input disconnect
+        $input connect $previous
+    } else {
+        set tie $old
+        $bterm disconnect
+        $bterm connect $previous
+    }
+
+    # Remove the tie cell that drove the port, once nothing else reads it
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+        set readers [lmap t [$tie getITerms] {expr {[$t isInputSignal] ? $t : [continue]}}]
+        if {![llength $readers]} {
+            foreach t [$tie getITerms] {
+                odb::dbInst_destroy [$t getInst]
+            }
+            odb::dbNet_destroy $tie
+        }
+    }
+    puts "tile_scan_stitch: chain $index has [llength $chain] flops"
+    incr index
+}

@@ -1,0 +1,81 @@
+include = "signoff/evt_tile.limits.toml"
+design = "designs/evt_tile.json"
+
+[files]
+synth = "build/evt_tile/mw32/synth/evt_tile.v"
+def = "build/evt_tile/mw32/orfs/results/asap7/evt_tile/base/6_final.def"
+gds = "build/evt_tile/mw32/orfs/results/asap7/evt_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evt_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evt_tile.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by placement"
+
+# Configuration from the ring to the main domain: request and acknowledge, then the shadow word
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request*", "u_ring.config_ack*"]
+reason = "four-phase handshake, each toggle through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow*"]
+reason = "the shadow word is stable while the request is high and is loaded on its synchronized rise"
+
+# Status from the main domain to the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.status_request*", "u_ring.status_ack*"]
+reason = "four-phase handshake, each toggle through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold*"]
+reason = "the holding register is stable while the acknowledge is high and is copied on its synchronized rise"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters only its own domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the resets are held inactive during scan shift"
+
+# Port budgets as the constraints derive them: 60% of the main period for the
+# channel on every link port, the ring's 2.5 ns, and a BUFx4 driving each input
+[[timing.port]]
+name = "*"
+input_ns = [0.04, 0.5454]
+output_ns = [0.0, 0.5454]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "ring_in"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_shift"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_update"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out"
+output_ns = [0.0, 2.5]
