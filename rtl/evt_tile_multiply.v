@@ -30,7 +30,6 @@ module evt_tile_multiply #(
     localparam CHUNKS = (64 + MUL_WIDTH - 1) / MUL_WIDTH;
     localparam PADDED = CHUNKS * MUL_WIDTH;
     localparam PRODUCT_WIDTH = 2 * MUL_WIDTH;
-    localparam SPLIT_ROWS = 4;
 
     // Queue entries, each behind its own clock gate
     wire [63:0] entry_a [0:QUEUE_DEPTH-1];
@@ -178,11 +177,13 @@ module evt_tile_multiply #(
         end
     end
 
-    // Register the chunks
+    // Register the chunks, one copy for each half of the partial products
     wire operand_clk;
     reg operand_valid;
-    reg [MUL_WIDTH-1:0] operand_x;
-    reg [MUL_WIDTH-1:0] operand_y;
+    reg [MUL_WIDTH-1:0] operand_x_low;
+    reg [MUL_WIDTH-1:0] operand_x_high;
+    reg [MUL_WIDTH-1:0] operand_y_low;
+    reg [MUL_WIDTH-1:0] operand_y_high;
     reg [2:0] operand_shift;
     reg operand_first;
     reg operand_last;
@@ -195,38 +196,48 @@ module evt_tile_multiply #(
     );
 
     always @(posedge operand_clk) begin
-        operand_x <= chunk_x;
-        operand_y <= chunk_y;
+        operand_x_low <= chunk_x;
+        operand_x_high <= chunk_x;
+        operand_y_low <= chunk_y;
+        operand_y_high <= chunk_y;
         operand_shift <= pass_i + pass_j;
         operand_first <= (pass_i == 3'd0) & (pass_j == 3'd0);
         operand_last <= last_pass;
     end
 
-    // Form the partial products and compress them to a few rows
+    // Form the partial products.
+    // The low rows take one copy of X and the high rows the other, and the low and high bits of
+    // a row take their own copy of Y, to cut the fan-out of each operand register to a quarter.
+    localparam HALF = MUL_WIDTH / 2;
+
     wire [MUL_WIDTH*PRODUCT_WIDTH-1:0] partial_rows;
 
     genvar r;
     generate
         for (r = 0; r < MUL_WIDTH; r = r + 1) begin : g_partial
-            wire [PRODUCT_WIDTH-1:0] term = {{MUL_WIDTH{1'b0}}, operand_x & {MUL_WIDTH{operand_y[r]}}};
+            wire [MUL_WIDTH-1:0] row_x = (r < HALF) ? operand_x_low : operand_x_high;
+            wire [HALF-1:0] bits_low = row_x[HALF-1:0] & {HALF{operand_y_low[r]}};
+            wire [MUL_WIDTH-HALF-1:0] bits_high = row_x[MUL_WIDTH-1:HALF] & {(MUL_WIDTH-HALF){operand_y_high[r]}};
+            wire [PRODUCT_WIDTH-1:0] term = {{MUL_WIDTH{1'b0}}, bits_high, bits_low};
             assign partial_rows[r*PRODUCT_WIDTH +: PRODUCT_WIDTH] = term << r;
         end
     endgenerate
 
-    wire [SPLIT_ROWS*PRODUCT_WIDTH-1:0] split_rows;
+    // Compress the partial products to a sum row and a carry row
+    wire [2*PRODUCT_WIDTH-1:0] split_rows;
 
     evt_tile_csa_tree #(
         .WIDTH    (PRODUCT_WIDTH),
         .ROWS_IN  (MUL_WIDTH),
-        .ROWS_OUT (SPLIT_ROWS)
-    ) u_tree_high (
+        .ROWS_OUT (2)
+    ) u_tree (
         .rows_in  (partial_rows),
         .rows_out (split_rows)
     );
 
     wire reduce_clk;
     reg reduce_valid;
-    reg [SPLIT_ROWS*PRODUCT_WIDTH-1:0] reduce_rows;
+    reg [2*PRODUCT_WIDTH-1:0] reduce_rows;
     reg [2:0] reduce_shift;
     reg reduce_first;
     reg reduce_last;
@@ -245,17 +256,23 @@ module evt_tile_multiply #(
         reduce_last <= operand_last;
     end
 
-    // Finish the tree and add the last two rows
-    wire [2*PRODUCT_WIDTH-1:0] final_rows;
-
-    evt_tile_csa_tree #(
-        .WIDTH    (PRODUCT_WIDTH),
-        .ROWS_IN  (SPLIT_ROWS),
-        .ROWS_OUT (2)
-    ) u_tree_low (
-        .rows_in  (reduce_rows),
-        .rows_out (final_rows)
-    );
+    // Add the two rows with a parallel-prefix (Kogge-Stone) carry network
+    function [PRODUCT_WIDTH-1:0] prefix_sum;
+        input [PRODUCT_WIDTH-1:0] first;
+        input [PRODUCT_WIDTH-1:0] second;
+        reg [PRODUCT_WIDTH-1:0] generate_bits;
+        reg [PRODUCT_WIDTH-1:0] propagate_bits;
+        integer span;
+        begin
+            generate_bits = first & second;
+            propagate_bits = first ^ second;
+            for (span = 1; span < PRODUCT_WIDTH; span = span * 2) begin
+                generate_bits = generate_bits | (propagate_bits & (generate_bits << span));
+                propagate_bits = propagate_bits & (propagate_bits << span);
+            end
+            prefix_sum = first ^ second ^ (generate_bits << 1);
+        end
+    endfunction
 
     wire product_clk;
     reg product_valid;
@@ -272,13 +289,13 @@ module evt_tile_multiply #(
     );
 
     always @(posedge product_clk) begin
-        product <= final_rows[PRODUCT_WIDTH-1:0] + final_rows[2*PRODUCT_WIDTH-1:PRODUCT_WIDTH];
+        product <= prefix_sum(reduce_rows[PRODUCT_WIDTH-1:0], reduce_rows[2*PRODUCT_WIDTH-1:PRODUCT_WIDTH]);
         product_shift <= reduce_shift;
         product_first <= reduce_first;
         product_last <= reduce_last;
     end
 
-    // Add both rows at the pass offset into the accumulator
+    // Add the product at the pass offset into the accumulator
     wire [63:0] product_wide = {{(64-PRODUCT_WIDTH){1'b0}}, product};
     wire [63:0] product_shifted = product_wide << (product_shift * MUL_WIDTH);
 
