@@ -115,6 +115,30 @@ one AND2 of the netlist changed into an OR2 ended NOT-EQUIVALENT, and the
 floorplan check failed as it should on the placed tile with ``op_data[0]``
 moved to the north edge (``make tile-check-floorplan-fails``).
 
+Multiplier reduction (run F)
+----------------------------
+
+All four failing endpoints of run E lay in the multiplier. The worst began at a
+reduction-row register whose weak scan flop drove a 14 fF full-adder input, then
+ran through two more adder rows and the 64-bit carry chain. The second began at
+an operand register with a fan-out of 20 and ran through seven full adders of one
+column in series. The multiplier now reduces the partial products through a tree
+of 4:2 compressors to exactly two rows before the reduction register, so that
+the next cycle holds only a prefix-carry add, and each half of the rows reads its
+own copy of the operand registers. The latency is unchanged.
+
+=== ============================ ============ ======== ======== ===== ======
+Run Change                       Cells        WNS ps   TNS ps   Fails Area
+=== ============================ ============ ======== ======== ===== ======
+E   carry-save rows, chain       21,601       -5.95    -21.37   4     4,340
+F   4:2 tree, split operands     23,591       +4.05    0        0     4,509
+=== ============================ ============ ======== ======== ===== ======
+
+The worst path of run F (+4.05 ps) still starts at an operand register with two
+buffers (about 80 ps) ahead of four compressor levels. A trial with quarter
+copies of the operand registers came out worse (WNS -16.69 ps) and was not kept.
+The equivalence check passed on run F's placed netlist.
+
 Not run
 -------
 

@@ -4,3 +4,4 @@ tile-trial-b,evt_tile,detailed placement,-17.59,-48.28,-14.57,not run,not run,43
 tile-trial-c,evt_tile,detailed placement,-9.27,-18.31,-14.67,not run,not run,4364,2026-12-20-tile-trial.rst
 tile-trial-d,evt_tile,detailed placement,-21.26,-57.93,-8.93,not run,not run,4344,2026-12-20-tile-trial.rst
 tile-trial-e,evt_tile,detailed placement,-5.95,-21.37,-9.52,not run,not run,4340,2026-12-20-tile-trial.rst
+tile-trial-f,evt_tile,detailed placement,4.05,0,-9.36,not run,not run,4509,2026-12-20-tile-trial.rst
