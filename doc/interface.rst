@@ -209,6 +209,10 @@ Bits    Field     Meaning
 [39:31] maddr     modeled-memory address (kinds 2 and 3)
 ======= ========= =================================================================
 
+Field values that the table leaves open: kinds 1 and 2 carry ``changed`` at 0. A kind 3 memory write
+carries ``changed`` at 1, its address in both ``dst`` and ``maddr``, and slot 0. ``res_data`` is not
+defined while ``res_valid`` is low.
+
 Result kinds:
 
 ===== ========== ==================================================================================
@@ -231,7 +235,9 @@ beat 0 at a clock edge only if its registered copy of ``op_ready`` is 1 in the c
 ``op_ready`` is advance notice: the tile accepts every valid beat, and when it drives ``op_ready`` low
 at edge n it still has room for the operation it may be receiving at that edge and for one more whole
 operation whose beat 0 arrives at edge n+1 or n+2. The top never repeats or drops a beat. A beat that
-arrives with no room sets the tile's sticky beat error.
+arrives with no room, a beat 1 without its beat 0, or a beat 0 without its beat 1 in the next cycle
+sets the tile's sticky beat error. The tile drops that operation and returns no result for it, so its
+slot stays busy until a main reset. A correct top never causes a beat error.
 
 Result link
 -----------
@@ -240,7 +246,8 @@ The tile sends at most one result a cycle, and only while it holds a credit. It 
 after a main reset, spends one per result and regains one for each cycle in which ``res_credit`` is
 high. The port's result buffer has four entries and returns a credit when an entry is freed, so a
 result never waits at the port. The tile asserts ``upd_idle`` when its nonblocking buffer is empty, it
-holds no operation and all four credits are home.
+holds no operation and all four credits are home. Results of one tile may leave in any order, since a
+multiply finishes after later operations and a multiply with an unknown operand skips the multiplier.
 
 Update region
 -------------
@@ -324,8 +331,10 @@ Configuration ring
 The ring is one shift register through the top's segment and the eight tiles' segments in order:
 ``ring_in``, top, tile 0, ..., tile 7, ``ring_out``. While ``ring_shift`` is high each segment shifts one
 bit toward its output at every ``ring_clk`` edge, bit 0 leaving first. A cycle with ``ring_update`` high
-and ``ring_shift`` low copies each segment's configuration bits into its shadow register and loads its
-status bits from the last captured status.
+and ``ring_shift`` low captures each segment's configuration bits, which then reach its shadow register
+and the main domain through the configuration crossing, and loads its status bits from the last
+captured status. The tile's sticky bits clear only on a main reset. The clear command clears the
+top's own sticky bits in the status word.
 
 =========== ===== ======= ==================================== ========
 Segment     Bits  Kind    Meaning                              Default
@@ -354,8 +363,8 @@ wake of a busy slot                              the ready bit is set and stays 
                                                  again once its busy bit clears
 wake during the update region                    the ready bit is set; the slot issues after
                                                  ``upd_open`` falls
-two nonblocking updates to one destination in    one buffer entry; the later evaluation's value
-one tile                                         and change flag win
+two nonblocking updates to one destination in    one buffer entry; the value and change flag of
+one tile                                         the later to reach the result stage win
 memory writes from two tiles to one address      order is free (the modeled design races)
 modeled-memory read against write                never together: reads run in the active region and
                                                  writes land in the update region

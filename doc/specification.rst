@@ -231,14 +231,20 @@ Cycle Stage
 8     beat 0 crosses the channel into the tile's input register
 ===== =============================================================================================
 
-The loop takes exactly 8 cycles when all these hold: the result is changed; the target is in the list's
+Counted between register loads, the loop spans 9 clock edges: the result register is loaded at the
+edge that begins cycle 0 and the woken operation's beat 0 enters the tile's input register at the edge
+that ends cycle 8. The bounds below count edges in the same way, so a changed result reaches a tile
+input within 11 cycles when the input register is loaded no more than 11 edges after the result
+register. The loop takes exactly 9 edges when all these hold: the result is changed; the target is in the list's
 first entry; A and B of the woken operation lie in opposite banks; the walker is idle and no other
 port requests it in cycle 1; the woken slot is the lowest ready slot of its port and the port's issue
 pipeline and read steps are free; no write queue of the port holds three or more writes; and
 ``op_ready`` is high. Each further entry before the target's adds a cycle, and a shared bank for A and B
 adds one. The loop is therefore within 11 cycles for a target in the first three entries with A and B
 in opposite banks, or in the first two entries with A and B in one bank, under the other conditions
-above. The testbench asserts the bound exactly there, with the probe registers.
+above, where it takes 9, 10 or 11 edges for the first, second or third entry, and 10 or 11 for the
+first or second entry with A and B in one bank. The testbench asserts the bound exactly there, with the
+probe registers.
 
 Program placement rules
 -----------------------
