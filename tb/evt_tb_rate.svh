@@ -1,0 +1,328 @@
+// Throughput, power-virus, latency and placement tests
+
+  function automatic string ratio_text(input longint numerator, input longint denominator);
+    real ratio;
+    ratio = denominator == 0 ? 0.0 : real'(numerator) / real'(denominator);
+    return $sformatf("%.3f", ratio);
+  endfunction
+
+  // Self-terminating shift loop: dst = dst SHL 1, waking its own slot while it changes
+  function automatic int add_shift_loop(input int port, input int bank, input bit [63:0] start,
+                                        input int one_address, input int extra_ports [$],
+                                        input int extra_slots [$], output int x);
+    int slot;
+    int ports [$];
+    int slots [$];
+    slot = new_slot(port);
+    x = new_signal(port, bank, known_word(start));
+    ports.push_back(port);
+    slots.push_back(slot);
+    foreach (extra_ports[i]) begin
+      ports.push_back(extra_ports[i]);
+      slots.push_back(extra_slots[i]);
+    end
+    void'(add_op(port, OP_SHL, 64, x, one_address, 0, x, wake_list(port / 2, ports, slots),
+                 1'b0, 0, slot));
+    return slot;
+  endfunction
+
+  task automatic test_workload();
+    int one [2];
+    int x;
+    int slot;
+    int none [$];
+    bit [127:0] perf;
+    longint evaluations_before;
+    longint expected;
+
+    // Loops with A and B in opposite banks and destinations alternating between banks
+    for (int port = 0; port < PORTS; port++) begin
+      one[0] = new_signal(port, 0, known_word(64'd1));
+      one[1] = new_signal(port, 1, known_word(64'd1));
+      for (int i = 0; i < 24; i++) begin
+        slot = add_shift_loop(port, i % 2, '1, one[1 - i % 2], none, none, x);
+        wake(port, slot);
+      end
+    end
+
+    load_program();
+    evaluations_before = model.evaluations;
+    run_step("workload", 12000, perf);
+    expected = model.evaluations - evaluations_before;
+    if (longint'(perf[31:0]) != expected)
+      check_failed($sformatf("workload started %0d operations, model %0d", perf[31:0], expected));
+    $display("FIGURE sustained_ops_per_cycle %s", ratio_text(perf[31:0], perf[63:32]));
+    $display("FIGURE cycles %0d", perf[63:32]);
+    check_state("workload");
+  endtask
+
+  task automatic test_virus();
+    int one [2];
+    int ones [2];
+    int alternate [2];
+    int x [7];
+    int slot [7];
+    int p1, p2, m1, m2, address, dst, reader, writer;
+    int extra_ports [$];
+    int extra_slots [$];
+    bit [127:0] perf;
+
+    // Words that the memory reads reach as their address operand shifts
+    for (int n = 0; n < 10; n++)
+      set_memory((9'h155 << n) & 9'h1FF, random_word(0));
+    for (int port = 0; port < PORTS; port++)
+      set_memory(32 + port, random_word(0));
+
+    for (int port = 0; port < PORTS; port++) begin
+      for (int b = 0; b < 2; b++) begin
+        one[b] = new_signal(port, b, known_word(64'd1));
+        ones[b] = new_signal(port, b, known_word('1));
+        alternate[b] = new_signal(port, b, known_word(64'h5555_5555_5555_5555));
+      end
+
+      // Slots of the memory operations come first so that their numbers are known
+      reader = new_slot(port);
+      writer = new_slot(port);
+
+      // Seven groups of one shift and two 64-bit multiplies of the shifted word
+      for (int t = 0; t < 7; t++) begin
+        int bank;
+        bank = t % 2;
+        m1 = new_slot(port);
+        m2 = new_slot(port);
+        extra_ports.delete();
+        extra_slots.delete();
+        extra_ports.push_back(port);
+        extra_slots.push_back(m1);
+        extra_ports.push_back(port);
+        extra_slots.push_back(m2);
+        if (t == 0) begin
+          extra_ports.push_back(port);
+          extra_slots.push_back(reader);
+        end
+        if (t == 1) begin
+          extra_ports.push_back(port);
+          extra_slots.push_back(writer);
+        end
+        slot[t] = add_shift_loop(port, bank, 64'h5555_5555_5555_5555, one[1 - bank], extra_ports,
+                                 extra_slots, x[t]);
+        p1 = new_signal(port, bank, known_word(0));
+        p2 = new_signal(port, 1 - bank, known_word(0));
+        void'(add_op(port, OP_MUL, 64, x[t], ones[1 - bank], 0, p1, empty_list(port / 2), 1'b0,
+                     0, m1));
+        void'(add_op(port, OP_MUL, 64, x[t], alternate[1 - bank], 0, p2, empty_list(port / 2),
+                     1'b0, 0, m2));
+        wake(port, slot[t]);
+      end
+
+      // Memory read addressed by a shifting word, and a memory write of another
+      dst = new_signal(port, 1, random_word(0));
+      void'(add_op(port, OP_MRD, 64, x[0], 0, 0, dst, empty_list(port / 2), 1'b0, 0, reader));
+      address = new_signal(port, 0, known_word(64'(32 + port)));
+      dst = new_signal(port, 0, random_word(0));
+      void'(add_op(port, OP_MWR, 64, address, x[1], 0, dst, empty_list(port / 2), 1'b0, 0, writer));
+    end
+
+    load_program();
+    run_step("virus", 40000, perf);
+    $display("FIGURE virus_ops_per_cycle %s", ratio_text(perf[31:0], perf[63:32]));
+    $display("FIGURE virus_cycles %0d", perf[63:32]);
+    check_state("virus");
+  endtask
+
+  // Wake one operation with the probe armed on it and its target
+  task automatic probe_step(input string label, input int a_port, input int a_slot,
+                            input int b_port, input int b_slot, output int tile_cycles,
+                            output int wakeup_cycles);
+    bit [127:0] perf;
+    host_probe(a_port, a_slot, b_port, b_slot);
+    wake(a_port, a_slot);
+    load_program();
+    run_step(label, 4000, perf);
+    tile_cycles = -1;
+    wakeup_cycles = -1;
+    if (probe_a_beat(perf) == 16'hFFFF || probe_a_result(perf) == 16'hFFFF) begin
+      check_failed($sformatf("%s: probe saw no beat 0 or no result of A (%04h, %04h)", label,
+                             probe_a_beat(perf), probe_a_result(perf)));
+      return;
+    end
+    tile_cycles = probe_a_result(perf) - probe_a_beat(perf) - 2;
+    if (probe_b_beat(perf) != 16'hFFFF)
+      wakeup_cycles = probe_b_beat(perf) - probe_a_result(perf) + 2;
+    $display("[%0t] %s: A beat 0 at %0d, result at %0d, B beat 0 at %0d: tile %0d, wake-up %0d",
+             $realtime, label, probe_a_beat(perf), probe_a_result(perf), probe_b_beat(perf),
+             tile_cycles, wakeup_cycles);
+  endtask
+
+  // A changed BUF on a_port whose list holds filler targets ahead of the probed one
+  function automatic int latency_source(input int a_port, input int filler_ports [$],
+                                        input int filler_slots [$], input int b_port,
+                                        input int b_slot);
+    int src, dst, slot;
+    bit [63:0] entries [$];
+    int pointer;
+    src = new_signal(a_port, 0, known_word(64'hC0DE_0000_0000_0001 + 64'(a_port)));
+    dst = new_signal(a_port, 1, known_word(0));
+    foreach (filler_ports[i])
+      entries.push_back(wake_entry(1'b0, wake_target(filler_ports[i], filler_slots[i])));
+    entries.push_back(wake_entry(1'b1, wake_target(b_port, b_slot)));
+    pointer = new_list(a_port / 2, entries);
+    slot = add_op(a_port, OP_BUF, 64, src, 0, 0, dst, pointer);
+    return slot;
+  endfunction
+
+  // A changed two-source operation, A and B in opposite banks or in one bank
+  function automatic int latency_target(input int port, input bit shared_bank);
+    int a, b, dst;
+    a = new_signal(port, 0, random_word(0));
+    b = new_signal(port, shared_bank ? 0 : 1, random_word(0));
+    dst = new_signal(port, 1, known_word(0));
+    return add_op(port, OP_XOR, 64, a, b, 0, dst, empty_list(port / 2));
+  endfunction
+
+  task automatic test_latency();
+    int none [$];
+    int fill_ports [$];
+    int fill_slots [$];
+    int a_slot [5];
+    int b_slot [5];
+    int a_port [5];
+    int b_port [5];
+    int filler [4];
+    int mul_slot [2];
+    int src_a, src_b, dst;
+    int tile, wakeup;
+    int tile_max;
+    string names [5];
+    int exact [5];
+
+    names = '{"first_entry", "second_entry", "third_entry", "shared_bank",
+              "shared_bank_second_entry"};
+
+    // Edges from the result register to the woken beat 0, uncontended
+    exact = '{9, 10, 11, 10, 11};
+
+    // Fillers: changed operations on ports that no probed pair uses
+    filler[0] = latency_target(4, 1'b0);
+    filler[1] = latency_target(6, 1'b0);
+    filler[2] = latency_target(6, 1'b0);
+    filler[3] = latency_target(6, 1'b0);
+
+    // Probed pairs
+    a_port = '{0, 2, 5, 6, 7};
+    b_port = '{1, 3, 4, 7, 0};
+    b_slot[0] = latency_target(1, 1'b0);
+    b_slot[1] = latency_target(3, 1'b0);
+    b_slot[2] = latency_target(4, 1'b0);
+    b_slot[3] = latency_target(7, 1'b1);
+    b_slot[4] = latency_target(0, 1'b1);
+    a_slot[0] = latency_source(0, none, none, 1, b_slot[0]);
+    fill_ports = '{4};
+    fill_slots = '{filler[0]};
+    a_slot[1] = latency_source(2, fill_ports, fill_slots, 3, b_slot[1]);
+    fill_ports = '{6, 6};
+    fill_slots = '{filler[1], filler[2]};
+    a_slot[2] = latency_source(5, fill_ports, fill_slots, 4, b_slot[2]);
+    a_slot[3] = latency_source(6, none, none, 7, b_slot[3]);
+    fill_ports = '{6};
+    fill_slots = '{filler[3]};
+    a_slot[4] = latency_source(7, fill_ports, fill_slots, 0, b_slot[4]);
+
+    // Multiplies of 64 and 32 bits, probed for the tile alone
+    for (int i = 0; i < 2; i++) begin
+      src_a = new_signal(1, 0, random_word(0));
+      src_b = new_signal(1, 1, random_word(0));
+      dst = new_signal(1, i, known_word(0));
+      mul_slot[i] = add_op(1, OP_MUL, i == 0 ? 64 : 32, src_a, src_b, 0, dst, empty_list(0));
+    end
+    load_program();
+
+    tile_max = 0;
+    for (int c = 0; c < 5; c++) begin
+      probe_step(names[c], a_port[c], a_slot[c], b_port[c], b_slot[c], tile, wakeup);
+      if (tile > tile_max)
+        tile_max = tile;
+      if (tile > 6)
+        check_failed($sformatf("%s: tile latency %0d cycles, bound 6", names[c], tile));
+      if (wakeup != exact[c])
+        check_failed($sformatf("%s: wake-up loop took %0d cycles, exactly %0d expected",
+                               names[c], wakeup, exact[c]));
+      if (wakeup < 0 || wakeup > 11)
+        check_failed($sformatf("%s: wake-up loop took %0d cycles, bound 11", names[c], wakeup));
+      $display("FIGURE wakeup_cycles_%s %0d", names[c], wakeup);
+    end
+    $display("FIGURE tile_cycles_max %0d", tile_max);
+
+    probe_step("mul64", 1, mul_slot[0], 1, mul_slot[0], tile, wakeup);
+    if (tile < 0 || tile > 5 + 3)
+      check_failed($sformatf("64-bit multiply took %0d cycles in the tile, bound 8", tile));
+    $display("FIGURE tile_cycles_mul64 %0d", tile);
+    probe_step("mul32", 1, mul_slot[1], 1, mul_slot[1], tile, wakeup);
+    if (tile < 0 || tile > 5 + 1)
+      check_failed($sformatf("32-bit multiply took %0d cycles in the tile, bound 6", tile));
+    $display("FIGURE tile_cycles_mul32 %0d", tile);
+
+    check_state("latency");
+  endtask
+
+  // Independent two-source operations on one port, A and B in opposite banks or one bank
+  function automatic void placement_stream(input int port, input int count,
+                                           input bit shared_bank);
+    int a, b, dst, slot, bank;
+    for (int i = 0; i < count; i++) begin
+      bank = i % 2;
+      a = new_signal(port, bank, random_word(0));
+      b = new_signal(port, shared_bank ? bank : 1 - bank, random_word(0));
+      dst = new_signal(port, (i / 2) % 2, random_word(0));
+      slot = add_op(port, OP_ADD, 64, a, b, 0, dst, empty_list(port / 2));
+      wake(port, slot);
+    end
+  endfunction
+
+  task automatic test_placement();
+    bit [127:0] perf;
+    longint opposite_cycles;
+    longint shared_cycles;
+    int count;
+    int a, b, dst, slot;
+    bit [35:0] readback;
+
+    // Same stream with A and B in opposite banks, then in one bank
+    count = 40;
+    placement_stream(0, count, 1'b0);
+    load_program();
+    run_step("opposite banks", 4000, perf);
+    opposite_cycles = perf[63:32];
+    placement_stream(0, count, 1'b1);
+    load_program();
+    run_step("one bank", 4000, perf);
+    shared_cycles = perf[63:32];
+    $display("FIGURE opposite_bank_cycles_per_issue %s", ratio_text(opposite_cycles, count));
+    $display("FIGURE same_bank_cycles_per_issue %s", ratio_text(shared_cycles, count));
+    if (shared_cycles - opposite_cycles < longint'(count) * 3 / 4 ||
+        shared_cycles - opposite_cycles > longint'(count) * 5 / 4)
+      check_failed($sformatf("A and B in one bank cost %0d cycles over %0d issues, not one an issue",
+                             shared_cycles - opposite_cycles, count));
+    check_state("placement banks");
+
+    // Streams of 64-bit multiplies on every port, paced by op_ready
+    count = 36;
+    for (int port = 0; port < PORTS; port++)
+      for (int i = 0; i < count; i++) begin
+        a = new_signal(port, i % 2, random_word(i % 9 == 4 ? 1 : 0));
+        b = new_signal(port, 1 - i % 2, random_word(0));
+        dst = new_signal(port, (i / 2) % 2, random_word(0));
+        slot = add_op(port, OP_MUL, 64, a, b, 0, dst, empty_list(port / 2));
+        wake(port, slot);
+      end
+    load_program();
+    run_step("multiply stream", 8000, perf);
+    $display("FIGURE mul64_stream_cycles_per_operation %s", ratio_text(perf[63:32], count));
+    check_state("multiply stream");
+
+    // No tile saw a beat without room
+    ring_read_status(8'hFF, 8'h00, readback);
+    for (int t = 0; t < 8; t++)
+      if (readback[ring_tile_bit(t, 2)] !== 1'b0)
+        check_failed($sformatf("tile %0d reports a beat error on the ring", t));
+  endtask
