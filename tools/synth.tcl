@@ -1,4 +1,4 @@
-# Tile synthesis
+# Synthesis of the tile and the top
 
 # Read the slow corner at the chosen threshold mix
 set platform $::env(PLATFORM_DIR)
@@ -18,6 +18,12 @@ foreach vt $thresholds {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $thresholds {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Read the macros as black boxes with their timing, after the cells, whose
+# library sets the units
+foreach lib [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : ""}] {
+    read_liberty $lib
 }
 
 # Bar cells the flow can't use and flops with no scan twin
