@@ -1,0 +1,95 @@
+# Jarvis-EVT top constraints
+
+# Times are in ps and capacitances in fF. The sign-off run names its mode in
+# SIGNOFF_MODE, and a session may set mode itself. The flow reads the
+# functional clocks and leaves scan_en free, so that shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {![info exists mode]} {
+  set mode func
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# Main clock
+set clk_period [expr {$mode eq "shift" ? 10000 : 909}]
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Ring clock
+set ring_period [expr {$mode eq "shift" ? 10000 : 5000}]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# Uncertainty and tree
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Hold the scan enable at its mode's value: shift mode shifts every chain and
+  # the functional mode never does. Either mode is judged alone.
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their delays carry twice the derate.
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+source /opt/signoff/sdc.tcl
+
+# Host port
+set outside [at_mean_arrival clk]
+set host_inputs [get_ports {host_in_valid host_in_data* host_out_ready}]
+set host_outputs [get_ports {host_in_ready host_out_valid host_out_data*}]
+set_input_delay {*}$outside -max 410 $host_inputs
+set_input_delay {*}$outside -min 0 $host_inputs
+set_output_delay {*}$outside -max 410 $host_outputs
+set_output_delay {*}$outside -min 0 $host_outputs
+
+# Scan ports, in the main clock's domain in both modes
+set scan_budget [expr {0.4 * $clk_period}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Configuration ring
+set outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in ring_shift ring_update}]
+set_input_delay {*}$outside -max 2500 $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
+set_output_delay {*}$outside -max 2500 [get_ports ring_out]
+set_output_delay {*}$outside -min 0 [get_ports ring_out]
+
+# Resets
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
+set tile_resets [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == evt_tile"] -filter "name == rst_n || name == ring_rst_n"]
+
+# Both resets are asynchronous inputs, synchronized by two flops in their own
+# domain at the top and inside each tile. Their wires are bounded to one main
+# clock period in place of a port budget, and have no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 909 -ignore_clock_latency -to $tile_resets
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -to $tile_resets
+
+# Clock domain crossings
+# The main and ring clocks are asynchronous. Configuration and status cross in
+# registers qualified by a synchronized handshake, so each direction is bounded
+# to one main clock period and has no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

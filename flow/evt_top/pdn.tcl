@@ -1,0 +1,63 @@
+# Power grid
+
+source [file join [file dirname [info script]] dimensions.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell rails and the top's own straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# M7 also carries signals, so its straps stay narrow and sparse
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.632 -pitch 10.8 -offset 1.0
+
+# M8 and M9 carry power only. Each M9 pair is centred on a bump column,
+# or halfway between two, so that a 16 um pad lands on both of its nets. The
+# offset gives the centre of a pair's first strap, which is VSS, 3.1 um left
+# of the column.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+set m9_pitch [expr {$floorplan::bump_pitch / 4}]
+set m9_offset [expr {fmod($floorplan::bump_offset - 3.1 - $core_x + 10 * $m9_pitch, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.6 -pitch $m9_pitch -offset $m9_offset
+
+# Join the layers. V6 and V8 arrays need a wider cut pitch than the via rules
+# give, or the cuts break the rule deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Reach the SRAMs' M4 pins through M5 straps over each macro
+set sram_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master] || [string match fakeregfile* $master]} {
+    lappend sram_masters $master
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
+  -halo {0.54 0.54 0.54 0.54} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Reach the tiles' M6 pins from M7, with extra straps between the core's
+define_pdn_grid -name tile -macro -cells evt_tile -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 1.632 -pitch 10.8 -offset 6.4
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tile -layers {M7 M8}

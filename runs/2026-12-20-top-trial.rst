@@ -1,0 +1,216 @@
+Top placement trial
+===================
+
+This trial took ``evt_top`` from its RTL through synthesis, floorplan, power
+grid, scan flop swap, global and detailed placement, with the eight tiles as
+hard macros and the 30 SRAMs from the kit. It then timed the placed top at the
+slow corner (SS, 0.63 V, 100 C) in the functional mode with ideal clocks, 5%
+derates (10% on the SRAMs) and 27 ps of setup uncertainty. The tile came from
+the views of its routed layout (61.02 x 122.04 um), which replaced the placed
+tile's views of 59.67 x 119.34 um while this trial ran. The SRAMs have a
+typical view only, so every timing figure here is an estimate. No clock tree,
+timing repair or routing was run.
+
+Settings
+--------
+
+You run it with ``make top-synth top-place top-timing top-check-floorplan
+top-picture top-early`` (``flow/evt_top/flow.mk``) at four threads.
+Synthesis reads the LVT and RVT slow libraries, the SRAMs' Liberty and the
+tile's slow view, and writes a flat netlist. ``cell_count.tcl`` then counts
+the top's own cells by port slice. It gives each logic cell to the slice whose
+registers it feeds, since only registers, clock gates and macros keep their
+instance path. The floorplan hook replaces every flop by its SDFH scan twin
+(``flow/scripts/scan_swap.tcl``), and the chains stay unstitched. The layout
+keeps to LVT and RVT, as synthesis does. ``make top-picture`` draws the placed
+top without its supply wiring into ``build/evt_top/evt_top_3_place.png``.
+The synthesis script now reads the macros' Liberty when it is given. The
+tile's synthesis with the changed script gave a netlist identical, byte for
+byte, to the tile's last one.
+
+Size
+----
+
+================ ======== ========= ========== ===============
+Part             Cells    Registers Area (um2) With scan flops
+================ ======== ========= ========== ===============
+Port slice 0     10,363   2,667     1,577.5    1,771.9
+Port slices 1-7  10,136   2,667     1,567.4    1,761.8
+                 to       each      to         to
+                 10,297             1,576.2    1,770.6
+Shared logic     15,713   2,301     2,016.2    2,183.9
+Total            97,420   23,637    14,585.8   16,309.0
+================ ======== ========= ========== ===============
+
+The top's own logic is six times the planned 16,000 cells, and three times
+the ceiling of 32,000 in the specification's limits, so the sign-off size check
+will fail until the limit or the design changes. The registers alone exceed
+the plan: each port holds 682 in its result buffer (four entries of a 128-bit
+word and its control), 1,104 in its two write queues, 539 in the issue
+pipeline and 338 in the ready and busy vectors. The host controller holds 914
+and the four walkers 944. The cells are small (0.15 um2 on average, nearly
+half of them flops and inverters), so the area is modest.
+
+Floorplan
+---------
+
+The spine is derived in ``dimensions.tcl`` from two bounds, and the wider one
+is taken. The macro cross-section holds two port slices (tile edge to bank 0
+6.48 um, two banks of 16.72 um with 4.32 um pin channels, the queue of
+8.36 um) and the centre column (16.72 um with 4.32 um each side), which
+comes to 2 x 56.92 + 2 x 4.32 + 16.72 = 139.20 um. The utilization bound is
+the narrowest spine at which the top's cells, scan flops included, fill at
+most 65% of the core left free by the tiles and SRAMs. For 16,300 um2 that
+is 98.74 um, so the macro cross-section sets the spine, and the top's cells
+fill about 35% of the free area at the floorplan. A wider spine would only add
+empty rows. Run ``tclsh flow/evt_top/dimensions.tcl LEF report`` to print the
+derivation for another tile or cell area.
+
+============================== ======================================
+Item                           Value
+============================== ======================================
+Tile                           61.02 x 122.04 um, routed views
+Die                            266.652 x 526.230 um
+Core                           261.252 x 520.830 um (136,068 um2)
+Spine between tile columns     139.21 um
+Channels between tiles         10.82 um in both columns, limit 12
+Tiles and SRAMs                59,575 and 30,337 um2
+Free core area                 46,156 um2
+Cells at the floorplan         16,332 um2 (35.4%), taps 596 um2
+Cells after placement          21,851 um2 (47.3%), 156,287 cells
+============================== ======================================
+
+Results
+-------
+
+Run D is the flow as it stands.
+
+=================================== ==========================================
+Item                                Run D
+=================================== ==========================================
+Setup WNS at SS, placed, ideal      -689.57 ps
+Setup TNS                           -1,777,724 ps, 10,402 endpoints
+Hold at SS, ideal clocks            +33.37 ps (no hold repair)
+Placement buffers                   58,509 (repair during global placement
+                                    added 5,265 um2, 32%)
+Largest legalization move           54.8 um
+Threshold mix                       30.1% LVT, the rest RVT, no SLVT
+Floorplan check                     126 passed, 0 failed
+Early sign-off on the netlist       SIGNOFF PARTIAL, lock, sdc, constrained
+                                    and exceptions passed
+=================================== ==========================================
+
+Worst paths
+-----------
+
+The failing endpoints fall into a few groups (worst slack, endpoints):
+
+============================================= ========= =========
+Group                                         WNS (ps)  Endpoints
+============================================= ========= =========
+Host controller response                      -689.6    136
+Port result buffer entries                    -527.0    4,051
+Port write queues                             -502.6    3,826
+Port issue, queue and bank inputs             -502.5    554
+Memory controller and banks                   -472.8    127
+Walkers and sensitivity banks                 -435.3    624
+Port select and result control                -373.5    985
+Copy bus, router, scheduler                   -328.8    71
+============================================= ========= =========
+
+::
+
+    u_host.response[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)      850.90 1540.48 -689.57 (VIOLATED)
+    u_port_0.work_idle$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)      842.65 1505.61 -662.96 (VIOLATED)
+    u_port_7.u_result.g_entry[0].ctl_q[19]$_DFF_P_/D          844.27 1371.27 -527.00 (VIOLATED)
+    u_port_1.u_write_queue_1.count[2]$_SDFF_PP0_/D            842.39 1345.01 -502.61 (VIOLATED)
+
+Every worst path runs 550 to 830 um, longer than the die is tall, and its
+logic alone would fit in the period. Repeaters take most of the delay:
+
+============================================ ======= ========= ====== ======
+Endpoint                                     Logic   Repeaters Wire   Length
+============================================ ======= ========= ====== ======
+``u_host.response[13]``                      330 ps  1,109 ps  101 ps 735 um
+``u_port_0.work_idle``                       195 ps  1,199 ps  112 ps 832 um
+``u_port_7.u_result.g_entry[0].ctl_q[19]``   503 ps  756 ps    112 ps 549 um
+``u_port_1.u_write_queue_1.count[2]``        442 ps  832 ps    71 ps  550 um
+``u_port_0.u_issue.queue_slot[2]``           624 ps  577 ps    105 ps 548 um
+============================================ ======= ========= ====== ======
+
+The cause is mostly the RTL's structure. The result buffer, write queues and
+walkers hand work over with a grant in the same cycle: a port's request
+reaches the router, memory controller or copy bus at the spine's centre, and
+the grant comes back to pop the port's result buffer, whose four entries of
+168 bits then shift. In run A the worst path ran from port 6's write queue at
+the bottom through the router to port 1's result buffer (-911.61 ps). The host
+reads every port's read data through one 8-way multiplexer in a single cycle.
+No placement closes a round trip of the spine in one period. Each such
+crossing needs a register at each end, and the result buffer a head pointer
+in place of the shift.
+
+Placement adds to it. Each port's ready and busy vectors (``u_select``) lie
+at the bottom of the die whatever the port's row (mean height 15 to 130 um),
+while its queue lies beside its tile, so the select of port 0 crosses the
+die to its queue address (-465 ps), and its ``work_idle`` joins flags from
+both ends (-663 ps). The result buffers are drawn towards the centre (one
+standard deviation of 50 to 110 um in height), in run A port 1's as far as
+145 um from the bottom, below the middle of the die. The repeaters are the
+BUFx2 chains of slew and length repair, not timing repair, which the
+placement stage does not run.
+
+The reset paths into the tiles (``rst_n`` and ``ring_rst_n`` from the bottom
+edge to the top row, about 520 um, bounded to one period) pass in run D by
+15 ps, and failed by 104 ps in run A.
+
+Runs
+----
+
+=== ===================================== ========= ============ ====== ======
+Run Change                                WNS (ps)  TNS (ps)     Ends   Area
+=== ===================================== ========= ============ ====== ======
+A   first floorplan                       -911.61   -2,258,571   9,078  21,562
+B   registers fenced, placement failed    none      none         none   none
+C   whole port slices fenced              -1682.68  -5,413,655   14,123 23,757
+D   no fence, M9 pairs centred on bumps   -689.57   -1,777,724   10,402 21,851
+=== ===================================== ========= ============ ====== ======
+
+Area is the placed standard-cell area in um2, taps aside. Runs B and C tried to
+hold each port slice beside its tile with a fence from the tile's edge to the
+inner edge of its queue. B fenced only the named registers and clock gates,
+which left the slices' logic cells to the centre column, and detailed
+placement stopped 28,401 sites short (DPL-0036). C fenced each slice's logic
+too, with the same attribution as the cell count. It placed, but every
+crossing to the centre grew: the worst path became the memory bank's write
+data (-1682.68 ps), and repair added 17,265 buffers against 7,749, since
+repair buffers join no fence. The fences were taken out again. They can
+return once the crossings are registered at both ends.
+
+Run A showed that the M9 straps did not lie where the bump feed points
+expected them. The grid generator places a strap's centre at the offset, and
+the first strap of each pair is VSS, so every point sat on the edge of the
+other net's strap. ``pdn.tcl`` now centres each pair on its bump column (VSS
+3.1 um left, VDD 3.1 um right), and ``bumps.tcl`` writes the points for that
+order. The straps of run D were read back: VSS at 21.1 to 22.7 um and VDD at
+27.3 to 28.9 um around the first column at 25 um.
+
+The early sign-off run on the synthesized netlist first failed sdc for port
+budgets that no ``[[timing.port]]`` gave, then lock:
+
+::
+
+    fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.3636] ns as written at SS)
+    fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets
+
+The configuration now gives the scan ports 40% of the main period in each
+mode, and the host and ring budgets in the shift mode too, without ``against``.
+
+Not run
+-------
+
+Clock tree synthesis, timing and hold repair, routing, extraction, the fast
+corner, the shift mode's timing, IR drop and every other sign-off check were
+not run. The top's scan chains are not stitched, so chains 9 to 11 and the
+port registers of chains 0 to 8 are open. Equivalence of the placed top was
+not checked. The clock hooks (``cts_pre.tcl``, ``cts_post.tcl``) and
+``layer_rc.tcl`` have not run on this design.
