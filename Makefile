@@ -1,0 +1,71 @@
+# Jarvis-EVT build and checks
+
+TILE_ROOT := $(CURDIR)
+include tools/tools.mk
+include flow/evt_tile/flow.mk
+-include flow/evt_top/flow.mk
+include tests/checks.mk
+
+SIGNOFF ?= signoff
+SIM_BUILD := build/sim
+TEST ?= operations
+SEED ?= 1
+
+.PHONY: help test ci ci-function ci-checks ci-tile ci-top model sim clean
+
+help:
+	@echo "make test       everything that CI runs"
+	@echo "make sim TEST=  one bench run in the simulator (operations, workload, virus, ...)"
+	@echo "make model      the protocol models"
+	@echo "make tile-place place the tile; make top-place place the top"
+
+# Continuous integration
+test: ci
+
+ci: ci-function ci-checks ci-tile ci-top
+	@echo "ci: all checks passed"
+
+# Four-state reset simulation, seen to fail once
+ci-checks:
+	$(MAKE) reset-check
+	$(MAKE) reset-check-fails
+
+# Sign-off function checks on the sources of both levels
+ci-function:
+	$(SIGNOFF) run signoff/evt_tile.toml --only lock,design,bench --out build/signoff_function_tile -j $(THREADS)
+	$(SIGNOFF) run signoff/evt_top.toml --only lock,design,bench --out build/signoff_function_top -j $(THREADS)
+
+# Tile through global placement, its checks and its early sign-off
+ci-tile:
+	$(MAKE) tile-constraints-fails
+	$(MAKE) tile-place-ci TILE_STAGE=3_3_place_gp
+	$(MAKE) tile-check-floorplan TILE_STAGE=3_3_place_gp
+	$(MAKE) tile-check-floorplan-fails TILE_STAGE=3_3_place_gp
+	$(MAKE) tile-equiv TILE_STAGE=3_3_place_gp
+	$(MAKE) tile-scan-check CHECK_STAGE=3_3_place_gp
+	$(MAKE) tile-scan-check-fails CHECK_STAGE=3_3_place_gp
+	$(MAKE) tile-vt-check CHECK_STAGE=3_3_place_gp
+	$(MAKE) tile-vt-check-fails CHECK_STAGE=3_3_place_gp
+	$(MAKE) tile-early
+
+# Top synthesis and its early sign-off
+ci-top:
+	$(MAKE) top-synth
+	$(MAKE) top-early
+
+# Protocol models, outside CI
+model:
+	model/protocol/run.sh
+
+# One bench run in the simulator
+SIM_FILES := $(shell python3 -c "import json; d=json.load(open('designs/evt_top.json')); print(' '.join(d['files']+d['bench']['files']))")
+$(SIM_BUILD)/files.f: designs/evt_top.json
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(SIM_FILES) tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v \
+	    tests/models/fakeregfile_128x64.v tests/models/ICGx1_ASAP7_75t_R.v +incdir+tb > $@
+
+sim: $(SIM_BUILD)/files.f
+	$(call sim_run,$(SIM_BUILD)/files.f,evt_top_tb,+test=$(TEST) +seed=$(SEED))
+
+clean:
+	rm -rf build/*
