@@ -49,12 +49,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset enters only its own domain's two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the resets are held inactive during scan shift"
-
 # Port budgets as the constraints derive them: 60% of the main period for the
 # channel on every link port, the ring's 2.5 ns, and a BUFx4 driving each input
 [[timing.port]]
@@ -79,3 +73,16 @@ input_ns = [0.0, 2.5]
 [[timing.port]]
 name = "ring_out"
 output_ns = [0.0, 2.5]
+
+# SRAMs of the rest of the engine, which the top's bench simulates around the tile
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.v"]

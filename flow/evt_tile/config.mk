@@ -8,10 +8,13 @@ export DESIGN_NICKNAME = evt_tile
 export PLATFORM = asap7
 export SDC_FILE = $(TILE_ROOT)/constraints/evt_tile.sdc
 
-# Libraries: LVT gives the flops, clock buffers and taps, RVT the rest of the
-# mix, and no SLVT is loaded. Timing is at the slow corner.
+# Libraries: LVT and RVT, and no SLVT is loaded. LVT is the platform's primary
+# flavor, so it gives the taps. Setup is timed at SS, hold at SS and FF.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Synthesis: the netlist comes from the flow's own synthesis step
 export SYNTH_NETLIST_FILES ?= $(TILE_BUILD)/synth/evt_tile.v
@@ -35,6 +38,19 @@ export POST_PDN_TCL = $(TILE_FLOW_SCRIPTS)/tile_pdn_finish.tcl
 # Placement: scan chains are stitched after the first global placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_SCRIPTS)/tile_place_check.tcl
+
+# Wire estimates: the platform's values, with clock wires on M5
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_SCRIPTS)/tile_layer_rc.tcl
+
+# Clock tree: timing is repaired after the constraints are read again with
+# the tree built, so that the port delays follow the registers' arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_SCRIPTS)/tile_cts_post.tcl
+export TILE_SDC_FILE = $(SDC_FILE)
+
+# Repair hold to 15 ps past the uncertainty, because flat timing at the top
+# reads hold inside a block a few ps worse than the block alone
+export HOLD_SLACK_MARGIN = 15
 
 # Runs
 export NUM_CORES ?= 4

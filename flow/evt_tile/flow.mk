@@ -1,4 +1,4 @@
-# Evaluator tile flow: synthesis, floorplan and placement
+# Evaluator tile flow: synthesis, placement, clock tree, routing and views
 
 TILE_ROOT ?= $(CURDIR)
 include $(TILE_ROOT)/tools/tools.mk
@@ -23,7 +23,7 @@ TILE_OUTLINE := $(TILE_BUILD)/outline.mk
 TILE_STAGE ?= 3_place
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-ifneq ($(filter tile-floorplan tile-place-ci tile-place,$(MAKECMDGOALS)),)
+ifneq ($(filter tile-floorplan tile-place-ci tile-place tile-cts tile-grt tile-route tile-final,$(MAKECMDGOALS)),)
 -include $(TILE_OUTLINE)
 endif
 
@@ -33,7 +33,8 @@ TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(TILE_ROOT)/flow/evt_tile/config.mk TILE_ROOT
     -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: tile-synth tile-constraints tile-constraints-fails tile-floorplan tile-place-ci tile-place \
-        tile-check-floorplan tile-check-floorplan-fails tile-timing tile-equiv tile-views tile-early
+        tile-check-floorplan tile-check-floorplan-fails tile-timing tile-equiv tile-views tile-early \
+        tile-cts tile-grt tile-route tile-final tile-views-final tile-picture
 
 # Synthesize the tile RTL
 tile-synth: $(TILE_NETLIST)
@@ -88,6 +89,39 @@ tile-place-ci: tile-constraints $(TILE_OUTLINE)
 tile-place: tile-constraints $(TILE_OUTLINE)
 	$(call tile_stage,place,2_floorplan 3_3_place_gp 3_place)
 
+# Run a stage again, and so every stage after it, when a file that it reads
+# is newer than its database: $(call tile_restart,stage,files)
+define tile_restart
+	@for file in $(2); do \
+	    if [ -f $(TILE_RESULTS)/$(1).odb ] && [ $$file -nt $(TILE_RESULTS)/$(1).odb ]; then \
+	        echo "tile: $$(basename $$file) changed, running $(1) again"; rm -f $(TILE_RESULTS)/$(1).odb; break; \
+	    fi; \
+	done
+endef
+
+# Clock tree, routing and the final database, each stage saved as a database and a DEF
+TILE_CONFIG := $(TILE_ROOT)/flow/evt_tile/config.mk
+TILE_CTS_FILES := $(TILE_CONFIG) $(TILE_SCRIPTS)/tile_cts_post.tcl $(TILE_SCRIPTS)/tile_layer_rc.tcl
+tile-cts:
+	$(call tile_restart,4_1_cts,$(TILE_CTS_FILES))
+	$(call tile_stage,cts,4_cts)
+
+tile-grt:
+	$(call tile_restart,4_1_cts,$(TILE_CTS_FILES))
+	$(call tile_restart,5_1_grt,$(TILE_CONFIG))
+	$(call tile_stage,grt,4_cts 5_1_grt)
+
+tile-route:
+	$(call tile_restart,4_1_cts,$(TILE_CTS_FILES))
+	$(call tile_restart,5_1_grt,$(TILE_CONFIG))
+	$(call tile_stage,route,4_cts 5_1_grt 5_route)
+
+tile-final:
+	$(call tile_restart,4_1_cts,$(TILE_CTS_FILES))
+	$(call tile_restart,5_1_grt,$(TILE_CONFIG))
+	$(call tile_stage,finish,4_cts 5_1_grt 5_route)
+	@grep -h "^tile_cts:" $(TILE_ORFS_HOME)/logs/asap7/evt_tile/base/4_1_cts.log
+
 # Report placed setup timing at the slow corner in the functional mode
 tile-timing:
 	PLATFORM_DIR=$(PLATFORM_DIR) TILE_VT="$(TILE_VT)" SIGNOFF_MODE=func TIMING_ODB=$(TILE_RESULTS)/$(TILE_STAGE).odb \
@@ -141,6 +175,30 @@ tile-views: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	VIEW_CORNER=FF VIEW_LIBRARY=evt_tile_fast VIEW_LIB=$(TILE_VIEWS)/evt_tile_fast.lib \
 	    $(TILE_VIEW) > $(TILE_VIEWS)/fast.log 2>&1 || { tail -20 $(TILE_VIEWS)/fast.log; exit 1; }
 	@grep -h "^tile_views" $(TILE_VIEWS)/slow.log $(TILE_VIEWS)/fast.log
+
+# Abstract, timing views and GDS of the final tile, one session a corner, on
+# the extracted wires
+TILE_VIEW_FINAL = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VT="$(TILE_VT)" VIEW_ODB=$(TILE_RESULTS)/6_final.odb \
+    VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=$(TILE_SDC) $(PNR_BATCH) $(TILE_SCRIPTS)/tile_views.tcl
+tile-views-final: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds
+	@mkdir -p $(TILE_VIEWS)
+	VIEW_CORNER=SS VIEW_LIBRARY=evt_tile_slow VIEW_LIB=$(TILE_VIEWS)/evt_tile_slow.lib VIEW_LEF=$(TILE_VIEWS)/evt_tile.lef \
+	    $(TILE_VIEW_FINAL) > $(TILE_VIEWS)/slow.log 2>&1 || { tail -20 $(TILE_VIEWS)/slow.log; exit 1; }
+	VIEW_CORNER=FF VIEW_LIBRARY=evt_tile_fast VIEW_LIB=$(TILE_VIEWS)/evt_tile_fast.lib \
+	    $(TILE_VIEW_FINAL) > $(TILE_VIEWS)/fast.log 2>&1 || { tail -20 $(TILE_VIEWS)/fast.log; exit 1; }
+	VIEW_CORNER=TT VIEW_LIBRARY=evt_tile_typ VIEW_LIB=$(TILE_VIEWS)/evt_tile_typ.lib \
+	    $(TILE_VIEW_FINAL) > $(TILE_VIEWS)/typ.log 2>&1 || { tail -20 $(TILE_VIEWS)/typ.log; exit 1; }
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/evt_tile.gds
+	@grep -h "^tile_views" $(TILE_VIEWS)/slow.log $(TILE_VIEWS)/fast.log $(TILE_VIEWS)/typ.log
+
+# Picture of the final tile
+TILE_PICTURE_TOOL ?= openroad -exit -no_splash
+tile-picture: $(TILE_RESULTS)/6_final.def
+	@mkdir -p $(TILE_VIEWS)
+	PICTURE_LEFS="$(TILE_LEFS)" PICTURE_DEF=$< PICTURE_RESOLUTION=0.1 PICTURE_PNG=$(TILE_VIEWS)/evt_tile.png \
+	    QT_QPA_PLATFORM=offscreen $(TILE_PICTURE_TOOL) $(TILE_SCRIPTS)/tile_picture.tcl > $(TILE_VIEWS)/picture.log 2>&1 \
+	    || { tail -20 $(TILE_VIEWS)/picture.log; exit 1; }
+	@grep "^tile_picture:" $(TILE_VIEWS)/picture.log
 
 # Judge the constraints and taps of the globally placed tile
 tile-early: $(TILE_RESULTS)/3_3_place_gp.def

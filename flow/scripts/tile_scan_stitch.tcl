@@ -106,34 +106,50 @@ proc segments_of {flops} {
     return $segments
 }
 
+# Place of a flop for ordering: its own, or once the clock tree is built,
+# that of the cell driving its clock pin, so that neighbours in a chain share
+# a clock leaf and their shift paths need no hold buffers
+proc order_point {inst} {
+    set box [$inst getBBox]
+    if {[info exists ::scan_order_by_leaf] && $::scan_order_by_leaf} {
+        foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set leaf [[$term getInst] getBBox]
+                return [list [$leaf xMin] [$leaf yMin] [$box yMin]]
+            }
+        }
+    }
+    return [list [$box xMin] [$box yMin] [$box yMin]]
+}
+
 # Order segments in a U: north along the east band, back south along the west band
 proc u_order {segments} {
-    set xs [lsort -integer [lmap s $segments {[[lindex $s 0] getBBox] xMin}]]
+    set xs [lsort -integer [lmap s $segments {lindex [order_point [lindex $s 0]] 0}]]
     set split [lindex $xs [expr {[llength $xs] / 2}]]
     set east {}
     set west {}
     foreach segment $segments {
-        set box [[lindex $segment 0] getBBox]
-        set key [list [$box yMin] [$box xMin] $segment]
-        if {[$box xMin] >= $split} {
+        lassign [order_point [lindex $segment 0]] x y own_y
+        set key [list $y $x $own_y $segment]
+        if {$x >= $split} {
             lappend east $key
         } else {
             lappend west $key
         }
     }
     set ordered {}
-    foreach key [lsort -integer -index 0 $east] {
-        lappend ordered {*}[lindex $key 2]
+    foreach key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $east]]] {
+        lappend ordered {*}[lindex $key 3]
     }
-    foreach key [lsort -integer -decreasing -index 0 $west] {
-        lappend ordered {*}[lindex $key 2]
+    foreach key [lsort -integer -decreasing -index 0 [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $west]]] {
+        lappend ordered {*}[lindex $key 3]
     }
     return $ordered
 }
 
 # Split the clk domain into an east and a west chain of even length
 set main_segments [lsort -command {apply {{a b} {
-    expr {[[[lindex $b 0] getBBox] xMin] - [[[lindex $a 0] getBBox] xMin]}
+    expr {[lindex [order_point [lindex $b 0]] 0] - [lindex [order_point [lindex $a 0]] 0]}
 }}} [segments_of [dict get $domains clk]]]
 set total [llength [dict get $domains clk]]
 set east_chain {}
@@ -159,16 +175,28 @@ proc port_input_net {name} {
     return [through_one_gate $net]
 }
 
-# Connect the enables
-set enable_net [port_input_net scan_en]
-set gate_enables [lmap inst [$block getInsts] {
-    expr {[string match ICG* [[$inst getMaster] getName]] ? [[term $inst SE] getNet] : [continue]}
-}]
-if {[llength $gate_enables]} {
-    set enable_net [lindex $gate_enables 0]
+# Connect the enables, once: a later stitch keeps the enable's buffer tree
+if {![info exists ::scan_order_by_leaf] || !$::scan_order_by_leaf} {
+    set enable_net [port_input_net scan_en]
+    set gate_enables [lmap inst [$block getInsts] {
+        expr {[string match ICG* [[$inst getMaster] getName]] ? [[term $inst SE] getNet] : [continue]}
+    }]
+    if {[llength $gate_enables]} {
+        set enable_net [lindex $gate_enables 0]
+    }
+    foreach inst [concat {*}[dict values $domains]] {
+        [term $inst SE] connect $enable_net
+    }
 }
-foreach inst [concat {*}[dict values $domains]] {
-    [term $inst SE] connect $enable_net
+
+# A net driven by a tie cell alone
+proc tie_only {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && ![string match TIE* [[[$term getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Stitch each chain from scan_in[k] to scan_out[k]; chains invert, as SDFH has only QN
@@ -201,7 +229,7 @@ foreach chain $chains {
     }
 
     # Remove the tie cell that drove the port, once nothing else reads it
-    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [tie_only $tie]} {
         set readers [lmap t [$tie getITerms] {expr {[$t isInputSignal] ? $t : [continue]}}]
         if {![llength $readers]} {
             foreach t [$tie getITerms] {

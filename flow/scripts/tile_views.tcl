@@ -11,12 +11,27 @@ foreach vt $::env(TILE_VT) {
 read_db $::env(VIEW_ODB)
 puts "tile_views: $::env(VIEW_ODB) at corner $::env(VIEW_CORNER)"
 
-# Read the functional constraints without the port driver
+# Read the functional constraints without the port driver, with the clocks
+# propagated once the tree is built
 set ::env(SIGNOFF_MODE) func
 set ::env(TILE_VIEWS) 1
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# Report the clock insertion at the registers
+if {$routed} {
+    puts [format "tile_views: clk insertion at %s, mean over the registers %.1f ps" \
+        $::env(VIEW_CORNER) [mean_clock_arrival clk]]
+    report_clock_skew -clock clk
+    report_clock_latency -clock clk
+}
 
 # Write the views
 file mkdir [file dirname $::env(VIEW_LIB)]
