@@ -2,6 +2,7 @@
 
 TILE_ROOT ?= $(CURDIR)
 include $(TILE_ROOT)/tools/tools.mk
+include $(TILE_ROOT)/flow/content.mk
 
 MUL_WIDTH ?= 32
 TILE_BUILD ?= $(TILE_ROOT)/build/evt_tile/mw$(MUL_WIDTH)
@@ -38,7 +39,8 @@ TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(TILE_ROOT)/flow/evt_tile/config.mk TILE_ROOT
 
 # Synthesize the tile RTL
 tile-synth: $(TILE_NETLIST)
-$(TILE_NETLIST): $(TILE_RTL_FILES) $(TILE_SDC) $(SYNTH_SCRIPT)
+TILE_SYNTH_STAMP = $(call content_stamp,tile_synth_mw$(MUL_WIDTH),$(TILE_RTL_FILES) $(TILE_SDC) $(SYNTH_SCRIPT))
+$(TILE_NETLIST): $(TILE_SYNTH_STAMP)
 	@mkdir -p $(TILE_SYNTH_DIR)
 	@printf '%s\n' $(TILE_RTL_FILES) > $(TILE_SYNTH_DIR)/files.f
 	@echo "tile: synthesis at MUL_WIDTH $(MUL_WIDTH)"
@@ -68,7 +70,7 @@ $(TILE_OUTLINE): $(TILE_NETLIST) $(TILE_SCRIPTS)/tile_outline.tcl
 # Copy the netlist into the flow, then floorplan and place
 define tile_stage
 	@mkdir -p $(TILE_RESULTS)
-	@if [ $(TILE_NETLIST) -nt $(TILE_RESULTS)/1_synth.odb ] || [ $(TILE_SDC) -nt $(TILE_RESULTS)/1_synth.odb ]; then \
+	@if [ $(TILE_NETLIST) -nt $(TILE_RESULTS)/1_synth.odb ] || [ $(call content_stamp,tile_sdc,$(TILE_SDC)) -nt $(TILE_RESULTS)/1_synth.odb ]; then \
 	    echo "tile: new netlist or constraints, starting the layout afresh"; rm -f $(TILE_RESULTS)/[1-9]_*; fi
 	cp -p $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	cp -p $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
@@ -89,14 +91,13 @@ tile-place-ci: tile-constraints $(TILE_OUTLINE)
 tile-place: tile-constraints $(TILE_OUTLINE)
 	$(call tile_stage,place,2_floorplan 3_3_place_gp 3_place)
 
-# Run a stage again, and so every stage after it, when a file that it reads
-# is newer than its database: $(call tile_restart,stage,files)
+# Run a stage again, and so every stage after it, when the content of a file
+# that it reads has changed since its database: $(call tile_restart,stage,files)
 define tile_restart
-	@for file in $(2); do \
-	    if [ -f $(TILE_RESULTS)/$(1).odb ] && [ $$file -nt $(TILE_RESULTS)/$(1).odb ]; then \
-	        echo "tile: $$(basename $$file) changed, running $(1) again"; rm -f $(TILE_RESULTS)/$(1).odb; break; \
-	    fi; \
-	done
+	@stamp=$(call content_stamp,tile_$(1),$(2)); \
+	if [ -f $(TILE_RESULTS)/$(1).odb ] && [ $$stamp -nt $(TILE_RESULTS)/$(1).odb ]; then \
+	    echo "tile: the files of $(1) changed, running it again"; rm -f $(TILE_RESULTS)/$(1).odb; \
+	fi
 endef
 
 # Clock tree, routing and the final database, each stage saved as a database and a DEF
