@@ -336,3 +336,62 @@ evt_sram_256x64  fakeram_256x64           4     sensitivity banks
 
 The macros' views give a 218 ps access, a 50 ps setup and a 50 ps hold, from one typical corner. Sign-off
 derates such a view by 10%, so designs assume 240 ps. Figures that rest on these views are estimates.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is sized from its first synthesis. Its cell area of 3,800 um2 at 54% starting utilization,
+with the core twice as tall as it is wide and the rows and margins rounded to the site grid, gives an
+outline of 61.02 by 122.04 um (core 58.86 by 119.88 um). Clock tree, repair and hold buffers take the
+routed tile to 65.8% (Tile clock tree and routing, run B). Every one of the 490 signal ports lies on the
+east edge, in the order of the pin order file of the tile's flow, which the port slice copies so that
+the wires across the channel are straight. The beat and result registers are drawn to that edge. The
+multiplier and the shifter are fenced into the west 30% of the core, so that their denser supply straps
+do not cross the M5 and M6 tracks of the pin field. Signals use M1 to M6.
+
+Top
+~~~
+
+The tiles stand in four rows. Row r holds tile 2r on the left, placed R0, and tile 2r+1 on the right,
+placed MY, so both columns keep the pin order from top to bottom. The channels between rows are
+10.8 um, within the 12 um limit. Port p's slice (its queue, its two signal banks and its logic) lies in
+the spine beside tile p, with its macros' pins facing the logic. The centre column holds sensitivity
+bank r at row r, beside the two ports that its walker serves, and the two modeled-memory banks. The
+top's ports lie on the bottom edge of the spine.
+
+The spine's width follows from its cross-section. From a tile's pin edge inwards a slice has a 6.48 um
+pin channel, two 16.72 um banks, two 4.32 um channels and the 8.36 um queue, 56.92 um in all. Two
+slices, two 4.32 um gaps and the 16.72 um centre column make 139.2 um. The top's own cells would fit a
+spine of 98.7 um at 65% of the free area, so the macros set the width. With the measured tile the die is
+266.65 by 526.23 um.
+
+Clock tree
+----------
+
+The tile's tree is built on M5 wires and its registers at ports meet within 18.8 ps of their mean
+arrival. Its insertion delay from the ``clk`` pin is 235.7 ps at SS and 127.8 ps at FF (Tile clock tree
+and routing, run B). At the top, each tile's ``clk`` pin is clocked earlier than the top's port
+registers by that insertion delay, so that the registers at both ends of the ``op_``, ``res_`` and
+``upd_`` links see one edge. The SRAMs' clock pins are clocked about 55 ps before the registers that
+drive their inputs at SS (25 to 30 ps at FF), since the macros need 50 ps of hold and a register's
+fastest clock-to-output is about 40 ps. The read side gains what the input side loses, so the input
+paths into the macros are budgeted 55 ps shorter.
+
+Power grid
+----------
+
+Supply comes only from the bumps, on a 50 um pitch with VDD and VSS alternating in a checkerboard.
+The top's grid has M1 and M2 rails, M5 and M6 straps, M7 straps shared with signals, and M8 and M9
+straps of 1.6 um for power only, with a pair of M9 straps centred under each bump column. The tiles'
+M6 straps are their supply pins and are reached from M7. The SRAMs' M4 pins are reached through M5
+straps in a macro grid. The tile's own grid has M1 and M2 rails and M5 and M6 straps, with the M5
+straps doubled over the multiplier and shifter and stopped short of the pin field.
+
+The static drop limit is 3% per rail at 1.25 times power-virus power, shared as 2.25% from the bumps to
+the tiles' pins and the top's cells and 0.75% inside a tile. The drop is computed at the workload's own
+power and scales with current, so the limits are 1.8% for the top and 0.6% for the tile. Each SRAM
+counts at no less than 4 mW (256x128) or 3 mW (the others) in the virus run, and only the shortfall of
+the Liberty's own figure is added as macro power.
