@@ -100,7 +100,9 @@ Ready and busy
 A wake sets the slot's ready bit. Select takes the lowest slot that is ready and not busy, clears its
 ready bit and sets its busy bit. The busy bit clears when the slot's result has been handled: at once
 for an unchanged result or a kind 1 result, and for a changed result when the walker reports the list
-done. An operation woken twice before it issues is evaluated once. A wake of a busy slot leaves the
+done. A wake and a done message each act on the select of the cycle in which they sit in the port's
+entry registers, so a slot whose own list wakes it can issue again in that cycle. An operation woken
+twice before it issues is evaluated once. A wake of a busy slot leaves the
 ready bit set, and the slot issues again after its busy bit clears, so an operation never reads an old
 value that its own earlier result is about to replace.
 

@@ -61,6 +61,7 @@ module evt_port_select (
 
     // Decode wakes and busy clears
     reg  [127:0] wake_hit;
+    reg  [127:0] done_hit;
     reg  [127:0] clear_hit;
     integer slot;
     integer source;
@@ -68,19 +69,23 @@ module evt_port_select (
     always @(*) begin
         for (slot = 0; slot < 128; slot = slot + 1) begin
             wake_hit[slot] = 1'b0;
-            clear_hit[slot] = local_clear & (local_slot == slot[6:0]);
+            done_hit[slot] = 1'b0;
             for (source = 0; source < 4; source = source + 1) begin
                 wake_hit[slot] = wake_hit[slot] | (wake_valid_q[source] & (wake_slot_q[7*source +: 7] == slot[6:0]));
             end
             for (source = 0; source < 5; source = source + 1) begin
-                clear_hit[slot] = clear_hit[slot] | (done_valid_q[source] & ~done_tag_q[8*source+7] & (done_tag_q[8*source +: 7] == slot[6:0]));
+                done_hit[slot] = done_hit[slot] | (done_valid_q[source] & ~done_tag_q[8*source+7] & (done_tag_q[8*source +: 7] == slot[6:0]));
             end
+            clear_hit[slot] = done_hit[slot] | (local_clear & (local_slot == slot[6:0]));
         end
     end
 
+    // Let a done in the entry register free its slot in this select, as a wake
+    // there sets its ready bit, so that a slot that wakes itself loses no cycle
+    wire [127:0] request = (ready | wake_hit) & ~(busy & ~done_hit);
+
     // Find the lowest slot that is ready and not busy with a binary tree;
     // node n has children 2n and 2n+1, and the slots are the leaves 128 to 255
-    wire [127:0] request = (ready | wake_hit) & ~busy;
     wire [255:1] node_valid;
     wire [7*255+6:7] node_index;
 
