@@ -286,6 +286,25 @@
                                readback[ring_tile_bit(t, 0)]));
     end
 
+    // Overflow every other tile too, so that each tile's status crosses to the ring
+    for (int port = 0; port < PORTS; port++) begin
+      if (port == 6)
+        continue;
+      c = new_signal(port, 0, known_word(64'hF00D + 64'(port)));
+      for (int i = 0; i < 17; i++) begin
+        dst = new_signal(port, 1, known_word(64'(i)));
+        wake(port, add_op(port, OP_BUF, 64, c, 0, 0, dst, empty_list(port / 2), 1'b1));
+      end
+    end
+    load_program();
+    run_step("overflow on every tile", 4000, perf);
+    check_state("overflow on every tile");
+    ring_read_status(8'hFF, 8'h04, readback);
+    for (int t = 0; t < 8; t++)
+      if (readback[ring_tile_bit(t, 1)] !== 1'b1)
+        check_failed($sformatf("ring overflow bit of tile %0d reads %b after its overflow", t,
+                               readback[ring_tile_bit(t, 1)]));
+
     host_clear();
     model.clear_sticky();
     check_status("after clear");
@@ -382,8 +401,10 @@
     host_start();
     wait_cycles(100);
 
-    // Ring reset alone, long after the last update, with the transfer request still high
+    // Fill every segment with ones, then reset the ring alone, long after the last update,
+    // with the transfer request still high
     @(negedge ring_clk);
+    ring_exchange('1, unused);
     $display("[%0t] ring reset asserted at cycle %0d", $realtime, cycle);
     ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
@@ -393,6 +414,13 @@
     host_status(status);
     if (status[21:14] !== 8'h7F)
       check_failed($sformatf("port enables %02h after a ring reset, applied 7F", status[21:14]));
+
+    // Read every segment back as zeros
+    @(negedge ring_clk);
+    ring_exchange('0, seen);
+    if (seen !== '0)
+      check_failed($sformatf("ring filled with ones reads %09h after a ring reset, expected zeros",
+                             seen));
 
     // An update followed at once by a ring reset
     @(negedge ring_clk);

@@ -119,13 +119,33 @@
     wake(port, slot);
   endfunction
 
+  // A shift or part-select of a word with unknown bits by a known amount
+  function automatic void build_unknown_shift(input int port, input bit [4:0] opcode,
+                                              input int width, input int amount);
+    int bank, src_a, src_b, dst, slot;
+    bank = random_below(2);
+    src_a = new_signal(port, bank, random_word(1 + random_below(2)));
+    src_b = new_signal(port, 1 - bank, known_word(64'(amount)));
+    dst = new_signal(port, random_below(2), random_word(0));
+    slot = add_op(port, opcode, width, src_a, src_b, 0, dst, empty_list(port / 2), 1'b0, amount);
+    wake(port, slot);
+  endfunction
+
   task automatic test_operations();
     bit [4:0] opcodes [$];
     int widths [6];
+    bit [4:0] shift_codes [5];
+    int shift_widths [8];
+    int shift_amounts [8];
+    int mul_widths [10];
     int count;
     bit [127:0] perf;
 
     widths = '{1, 7, 32, 33, 63, 64};
+    shift_codes = '{OP_SHL, OP_SHR, OP_SRA, OP_CAT, OP_SLICE};
+    shift_widths = '{64, 64, 64, 64, 64, 48, 33, 63};
+    shift_amounts = '{0, 1, 2, 5, 9, 3, 17, 31};
+    mul_widths = '{64, 33, 64, 32, 40, 64, 28, 36, 64, 17};
     for (int code = 0; code <= 24; code++)
       opcodes.push_back(5'(code));
     opcodes.push_back(5'h19);
@@ -139,6 +159,26 @@
           build_operation((count * 3 + variant) % PORTS, opcodes[o], widths[w], variant);
           count++;
         end
+
+    // Shift unknown planes both ways on every tile
+    for (int port = 0; port < PORTS; port++)
+      foreach (shift_codes[o])
+        foreach (shift_amounts[i]) begin
+          build_unknown_shift(port, shift_codes[o], shift_widths[i], shift_amounts[i]);
+          count++;
+        end
+
+    // Queue multiplies of mixed widths back to back on every tile
+    for (int port = 0; port < PORTS; port++)
+      foreach (mul_widths[i]) begin
+        int src_a, src_b, dst;
+        src_a = new_signal(port, i % 2, random_word(i == 5 ? 1 : 0));
+        src_b = new_signal(port, 1 - i % 2, random_word(0));
+        dst = new_signal(port, (i / 2) % 2, random_word(0));
+        wake(port, add_op(port, OP_MUL, mul_widths[i], src_a, src_b, 0, dst,
+                          empty_list(port / 2)));
+        count++;
+      end
     $display("[%0t] built %0d operations", $realtime, count);
 
     load_program();

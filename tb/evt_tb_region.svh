@@ -8,6 +8,57 @@
     return add_op(port, OP_NOT, 64, src, 0, 0, dst, empty_list(port / 2));
   endfunction
 
+  // Sixteen nonblocking destinations written twice, and a late read of two of them
+  function automatic void fill_update_buffer(input int port);
+    int dst [16];
+    int first, second, link, prev, reader, bank;
+    int chain [8];
+    int ports [$];
+    int slots [$];
+    bank = port / 2;
+
+    // Buffer updates from slots 0 to 31, where the second of each destination wins
+    for (int i = 0; i < 16; i++)
+      dst[i] = new_signal(port, i % 2, known_word(64'h0D57_0000 + 64'(i)));
+    for (int i = 0; i < 32; i++) begin
+      first = new_signal(port, 1 - (i % 2), random_word(i % 3));
+      if (i >= 16 && i % 4 == 3)
+        set_signal(port, first, model.signal[port][dst[i % 16]]);
+      wake(port, add_op(port, OP_BUF, 64, first, 0, 0, dst[i % 16], empty_list(bank), 1'b1));
+    end
+
+    // Chain blocking links, which leave the tile idle between evaluations
+    for (int i = 0; i < 8; i++)
+      chain[i] = new_slot(port);
+    reader = new_slot(port);
+    second = new_slot(port);
+    prev = new_signal(port, 0, known_word(64'h1));
+    for (int i = 0; i < 8; i++) begin
+      link = new_signal(port, (i + 1) % 2, known_word(0));
+      ports.delete();
+      slots.delete();
+      if (i < 7) begin
+        ports.push_back(port);
+        slots.push_back(chain[i + 1]);
+      end else begin
+        ports.push_back(port);
+        slots.push_back(reader);
+        ports.push_back(port);
+        slots.push_back(second);
+      end
+      void'(add_op(port, OP_NOT, 64, prev, 0, 0, link, wake_list(bank, ports, slots), 1'b0, 0,
+                   chain[i]));
+      prev = link;
+    end
+    wake(port, chain[0]);
+
+    // Read two destinations late in the same active region, before any update lands
+    void'(add_op(port, OP_BUF, 64, dst[0], 0, 0, new_signal(port, 1, known_word(0)),
+                 empty_list(bank), 1'b0, 0, reader));
+    void'(add_op(port, OP_BUF, 64, dst[15], 0, 0, new_signal(port, 0, known_word(0)),
+                 empty_list(bank), 1'b0, 0, second));
+  endfunction
+
   task automatic test_update_region();
     int k [4];
     int x, y, z1, z2, slot, pointer;
@@ -83,6 +134,15 @@
     host_clear();
     model.clear_sticky();
     check_status("after clear");
+
+    // Fill every tile's buffer with replaced updates and hold them through idle cycles
+    for (int port = 0; port < PORTS; port++) begin
+      next_slot[port] = 0;
+      fill_update_buffer(port);
+    end
+    load_program();
+    run_step("full update buffers", 6000, perf);
+    check_state("full update buffers");
   endtask
 
   // X = a AND b, where a rises and b falls after a chain of depth BUFs; Y reads X
@@ -229,4 +289,92 @@
     if (perf[31:0] != 0)
       check_failed($sformatf("a step with no wakes started %0d operations", perf[31:0]));
     check_state("step end with work in flight");
+
+    // Walk lists from every port at every walker
+    walk_every_bank();
+  endtask
+
+  // Each walker in turn walks a list from every port. Together the lists wake the slots of even
+  // parity on every port once, so that a wake decoded one slot bit off lands on a slot of odd
+  // parity, and copy to eight ports. A slot of odd parity on each port holds its source.
+  task automatic walk_every_bank();
+    int toggle [PORTS][SLOTS];
+    int source [PORTS];
+    int source_slot [PORTS];
+    int targets [$];
+    int pointer [SENS_BANKS][PORTS];
+    int copy_port, copy_address;
+    bit [63:0] entries [$];
+    bit [63:0] entry;
+    int used;
+    bit [127:0] perf;
+    longint evaluations_before;
+
+    // Pick the targets and a different source slot on each port
+    used = 0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (^7'(s) == 1'b0)
+        targets.push_front(s);
+      else if (used < PORTS)
+        source_slot[used++] = s;
+
+    // Load a toggle into every other slot
+    for (int p = 0; p < PORTS; p++) begin
+      next_slot[p] = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s == source_slot[p])
+          continue;
+        toggle[p][s] = new_signal(p, s % 2, random_word(s % 3));
+        void'(add_op(p, OP_NOT, 64, toggle[p][s], 0, 0, toggle[p][s], empty_list(p / 2), 1'b0,
+                     0, s));
+      end
+      source[p] = new_signal(p, 1, random_word(0));
+    end
+
+    // Build port p's list in every bank: two copy entries, then wakes of every eighth target
+    // on every port, five ports to an entry
+    for (int k = 0; k < SENS_BANKS; k++)
+      for (int p = 0; p < PORTS; p++) begin
+        entries.delete();
+        for (int e = 0; e < 2; e++) begin
+          entry = copy_entry(1'b0);
+          for (int i = 0; i < 4; i++) begin
+            copy_port = (p + 1 + 4 * e + i) % PORTS;
+            copy_address = new_signal(copy_port, (e + i) % 2, random_word(0));
+            entry[13 * i +: 13] = copy_target(copy_port, copy_address);
+          end
+          entries.push_back(entry);
+        end
+        entry = wake_entry(1'b0);
+        used = 0;
+        for (int i = p; i < targets.size(); i += PORTS)
+          for (int q = 0; q < PORTS; q++) begin
+            entry[11 * used +: 11] = wake_target(q, targets[i]);
+            used++;
+            if (used == 5) begin
+              entries.push_back(entry);
+              entry = wake_entry(1'b0);
+              used = 0;
+            end
+          end
+        if (used != 0)
+          entries.push_back(entry);
+        pointer[k][p] = new_list(k, entries);
+      end
+
+    // Run one step a walker, with every source changed each time
+    for (int k = 0; k < SENS_BANKS; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(add_op(p, OP_NOT, 64, source[p], 0, 0, source[p], pointer[k][p], 1'b0, 0,
+                     source_slot[p]));
+        wake(p, source_slot[p]);
+      end
+      load_program();
+      evaluations_before = model.evaluations;
+      run_step($sformatf("lists of every port at walker %0d", k), 4000, perf);
+      if (longint'(perf[31:0]) != model.evaluations - evaluations_before)
+        check_failed($sformatf("walker %0d: %0d operations started, model %0d", k, perf[31:0],
+                               model.evaluations - evaluations_before));
+    end
+    check_state("lists of every port at every walker");
   endtask
