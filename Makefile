@@ -49,8 +49,9 @@ ci-tile:
 	$(MAKE) tile-vt-check-fails CHECK_STAGE=3_3_place_gp
 	$(MAKE) tile-early
 
-# Top synthesis and its early sign-off
+# Top synthesis against the globally placed tile's views, and its early sign-off
 ci-top:
+	$(MAKE) tile-views TILE_STAGE=3_3_place_gp
 	$(MAKE) top-synth
 	$(MAKE) top-early
 
