@@ -26,21 +26,45 @@
     return slot;
   endfunction
 
-  task automatic test_workload();
-    int one [2];
-    int x;
+  // Self-terminating part-select loop: x = x[imm+63:imm] with X shifted in, waking its own slot
+  function automatic int add_slice_loop(input int port, input int bank, input bit [127:0] start,
+                                        input int amount, output int x);
     int slot;
-    int none [$];
+    slot = new_slot(port);
+    x = new_signal(port, bank, start);
+    void'(add_op(port, OP_SLICE, 64, x, 0, 0, x, wake_one(port / 2, port, slot), 1'b0, amount,
+                 slot));
+    return slot;
+  endfunction
+
+  task automatic test_workload();
+    int source [2][4];
+    int x, slot, bank, dst;
+    bit [4:0] opcodes [8];
     bit [127:0] perf;
     longint evaluations_before;
     longint expected;
 
-    // Loops with A and B in opposite banks and destinations alternating between banks
+    opcodes = '{OP_ADD, OP_XOR, OP_AND, OP_OR, OP_SUB, OP_SHR, OP_LTU, OP_MERGE};
     for (int port = 0; port < PORTS; port++) begin
-      one[0] = new_signal(port, 0, known_word(64'd1));
-      one[1] = new_signal(port, 1, known_word(64'd1));
-      for (int i = 0; i < 24; i++) begin
-        slot = add_shift_loop(port, i % 2, '1, one[1 - i % 2], none, none, x);
+      for (int b = 0; b < 2; b++)
+        for (int i = 0; i < 4; i++)
+          source[b][i] = new_signal(port, b, random_word(i == 3));
+
+      // One-source loops of 33 evaluations each, destinations alternating between banks.
+      // Lowest-slot select runs them in groups of seven at a 13-cycle loop, or of eight at
+      // a 15-cycle one, and 56 loops split evenly either way.
+      for (int i = 0; i < 56; i++) begin
+        slot = add_slice_loop(port, i % 2, random_word(0), 2, x);
+        wake(port, slot);
+      end
+
+      // Independent operations fill any gap and the end of the step
+      for (int i = 0; i < 72; i++) begin
+        bank = i % 2;
+        dst = new_signal(port, bank, random_word(0));
+        slot = add_op(port, opcodes[i % 8], 64, source[bank][i % 4], source[1 - bank][(i / 4) % 4],
+                      0, dst, empty_list(port / 2));
         wake(port, slot);
       end
     end
@@ -53,74 +77,48 @@
       check_failed($sformatf("workload started %0d operations, model %0d", perf[31:0], expected));
     $display("FIGURE sustained_ops_per_cycle %s", ratio_text(perf[31:0], perf[63:32]));
     $display("FIGURE cycles %0d", perf[63:32]);
+    extend_watchdog(40000);
     check_state("workload");
   endtask
 
   task automatic test_virus();
-    int one [2];
-    int ones [2];
-    int alternate [2];
-    int x [7];
-    int slot [7];
-    int p1, p2, m1, m2, address, dst, reader, writer;
-    int extra_ports [$];
-    int extra_slots [$];
+    int minus_two [2];
+    int x, slot, bank, address, dst;
     bit [127:0] perf;
 
-    // Words that the memory reads reach as their address operand shifts
-    for (int n = 0; n < 10; n++)
-      set_memory((9'h155 << n) & 9'h1FF, random_word(0));
     for (int port = 0; port < PORTS; port++)
       set_memory(32 + port, random_word(0));
+    set_memory(9'h155, random_word(0));
 
     for (int port = 0; port < PORTS; port++) begin
-      for (int b = 0; b < 2; b++) begin
-        one[b] = new_signal(port, b, known_word(64'd1));
-        ones[b] = new_signal(port, b, known_word('1));
-        alternate[b] = new_signal(port, b, known_word(64'h5555_5555_5555_5555));
-      end
+      for (int b = 0; b < 2; b++)
+        minus_two[b] = new_signal(port, b, known_word(-64'sd2));
 
-      // Slots of the memory operations come first so that their numbers are known
-      reader = new_slot(port);
-      writer = new_slot(port);
-
-      // Seven groups of one shift and two 64-bit multiplies of the shifted word
-      for (int t = 0; t < 7; t++) begin
-        int bank;
+      // Fourteen groups of one part-select loop and two 64-bit multiply loops. Every list
+      // wakes only its own slot, so each walk takes one walker cycle. The part-select word
+      // flips between 5555 and AAAA patterns, and x * -2 between +2^k and -2^k.
+      for (int t = 0; t < 14; t++) begin
         bank = t % 2;
-        m1 = new_slot(port);
-        m2 = new_slot(port);
-        extra_ports.delete();
-        extra_slots.delete();
-        extra_ports.push_back(port);
-        extra_slots.push_back(m1);
-        extra_ports.push_back(port);
-        extra_slots.push_back(m2);
-        if (t == 0) begin
-          extra_ports.push_back(port);
-          extra_slots.push_back(reader);
+        slot = add_slice_loop(port, bank, known_word(64'h5555_5555_5555_5555), 1, x);
+        wake(port, slot);
+        for (int m = 0; m < 2; m++) begin
+          slot = new_slot(port);
+          x = new_signal(port, m == 0 ? 1 - bank : bank, known_word(m == 0 ? '1 : 64'd1));
+          void'(add_op(port, OP_MUL, 64, x, minus_two[m == 0 ? bank : 1 - bank], 0, x,
+                       wake_one(port / 2, port, slot), 1'b0, 0, slot));
+          wake(port, slot);
         end
-        if (t == 1) begin
-          extra_ports.push_back(port);
-          extra_slots.push_back(writer);
-        end
-        slot[t] = add_shift_loop(port, bank, 64'h5555_5555_5555_5555, one[1 - bank], extra_ports,
-                                 extra_slots, x[t]);
-        p1 = new_signal(port, bank, known_word(0));
-        p2 = new_signal(port, 1 - bank, known_word(0));
-        void'(add_op(port, OP_MUL, 64, x[t], ones[1 - bank], 0, p1, empty_list(port / 2), 1'b0,
-                     0, m1));
-        void'(add_op(port, OP_MUL, 64, x[t], alternate[1 - bank], 0, p2, empty_list(port / 2),
-                     1'b0, 0, m2));
-        wake(port, slot[t]);
       end
 
-      // Memory read addressed by a shifting word, and a memory write of another
-      dst = new_signal(port, 1, random_word(0));
-      void'(add_op(port, OP_MRD, 64, x[0], 0, 0, dst, empty_list(port / 2), 1'b0, 0, reader));
+      // One memory read and one memory write a port
+      address = new_signal(port, 1, known_word(64'h155));
+      dst = new_signal(port, 0, random_word(0));
+      slot = add_op(port, OP_MRD, 64, address, 0, 0, dst, empty_list(port / 2));
+      wake(port, slot);
       address = new_signal(port, 0, known_word(64'(32 + port)));
       dst = new_signal(port, 0, random_word(0));
-      void'(add_op(port, OP_MWR, 64, address, x[1], 0, dst, empty_list(port / 2), 1'b0, 0, writer));
+      slot = add_op(port, OP_MWR, 64, address, minus_two[1], 0, dst, empty_list(port / 2));
+      wake(port, slot);
     end
 
     load_program();
