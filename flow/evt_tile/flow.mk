@@ -175,7 +175,9 @@ tile-views: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	    $(TILE_VIEW) > $(TILE_VIEWS)/slow.log 2>&1 || { tail -20 $(TILE_VIEWS)/slow.log; exit 1; }
 	VIEW_CORNER=FF VIEW_LIBRARY=evt_tile_fast VIEW_LIB=$(TILE_VIEWS)/evt_tile_fast.lib \
 	    $(TILE_VIEW) > $(TILE_VIEWS)/fast.log 2>&1 || { tail -20 $(TILE_VIEWS)/fast.log; exit 1; }
-	@grep -h "^tile_views" $(TILE_VIEWS)/slow.log $(TILE_VIEWS)/fast.log
+	VIEW_CORNER=TT VIEW_LIBRARY=evt_tile_typ VIEW_LIB=$(TILE_VIEWS)/evt_tile_typ.lib \
+	    $(TILE_VIEW) > $(TILE_VIEWS)/typ.log 2>&1 || { tail -20 $(TILE_VIEWS)/typ.log; exit 1; }
+	@grep -h "^tile_views" $(TILE_VIEWS)/slow.log $(TILE_VIEWS)/fast.log $(TILE_VIEWS)/typ.log
 
 # Abstract, timing views and GDS of the final tile, one session a corner, on
 # the extracted wires
