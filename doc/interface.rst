@@ -292,7 +292,10 @@ Code Name         Action
 8    perf         responds with the performance word
 ==== ============ ==================================================================================
 
-Other codes are ignored and respond with nothing.
+Other codes are ignored and respond with nothing, and a read or write of targets 4 to 7 reads zero or
+is dropped. The host port takes one beat every second cycle, and responses leave at the same rate. A
+start command begins the step seven cycles after the last memory or wake command, so that the ports'
+quiet flags already show the wakes.
 
 Status word:
 
@@ -320,7 +323,8 @@ Bits      Meaning
 [127:112] zero
 ========= ==============================================================================
 
-Probe cycles count from the start command and read 0xFFFF when the event has not happened. A beat 0
+Probe cycles count from the start command, saturate at 0xFFFE and read 0xFFFF when the event has not
+happened. The probe slots are taken at start, so a probe command during a step applies to the next. A beat 0
 and a result are timed at the port's registers, so the tile's own latency from its input register to
 its result register is ``result - beat0 - 2`` and the wake-up latency from the result register to the
 woken operation's input register is ``B - result + 2``.
@@ -334,7 +338,8 @@ bit toward its output at every ``ring_clk`` edge, bit 0 leaving first. A cycle w
 and ``ring_shift`` low captures each segment's configuration bits, which then reach its shadow register
 and the main domain through the configuration crossing, and loads its status bits from the last
 captured status. The tile's sticky bits clear only on a main reset. The clear command clears the
-top's own sticky bits in the status word.
+top's own sticky bits in the status word, the walkers' order errors among them. A main reset also clears
+the done bit and the step counter.
 
 =========== ===== ======= ==================================== ========
 Segment     Bits  Kind    Meaning                              Default
@@ -346,7 +351,8 @@ tile [1]    1     status  sticky nonblocking overflow
 tile [2]    1     status  sticky beat error
 =========== ===== ======= ==================================== ========
 
-The ring is 36 bits long. A disabled port selects no operation, and its ready bits stay set.
+The ring is 36 bits long. A disabled port selects no operation, and its ready bits stay set without
+keeping the step from ending. They issue once the port is enabled again and a step runs.
 
 Where requests meet
 -------------------

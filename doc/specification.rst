@@ -183,7 +183,9 @@ passes to the memory controller with its address, old value, destination and poi
 reads the word, compares it with the old value, writes the word to the destination through the copy
 bus, and hands the list to the router if the word differs. The walker's done message then frees the
 slot. For an unchanged word the controller sends the done message itself. A kind 3 memory update
-writes the word, and its list is always walked.
+writes the word, and its list is always walked. The controller serves one request at a time (a read
+that matches takes three cycles, one that differs five or more, a write two), so modeled memory is meant
+for occasional accesses, and a port waits while its request is queued behind others.
 
 Scheduler and quiescence
 ~~~~~~~~~~~~~~~~~~~~~~~~
