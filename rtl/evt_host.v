@@ -25,10 +25,10 @@ module evt_host (
     output wire          access_wake,
     output wire [9:0]    access_addr,
     output reg  [127:0]  access_wdata,
-    input  wire [7:0]    port_rvalid,
-    input  wire [1023:0] port_rdata,
-    input  wire [3:0]    walker_rvalid,
-    input  wire [255:0]  walker_rdata,
+
+    // Read data, registered at each half of the spine and at the memory controller
+    input  wire [1:0]    half_rvalid,
+    input  wire [255:0]  half_rdata,
     input  wire          memory_rvalid,
     input  wire [127:0]  memory_rdata,
 
@@ -40,7 +40,8 @@ module evt_host (
     input  wire [7:0]    port_overflow,
     input  wire [3:0]    walker_order_error,
     input  wire [7:0]    port_enable,
-    output reg           error_clear
+    output reg           error_clear,
+    output reg  [3:0]    order_error
 );
 
     localparam CMD_WRITE  = 4'd1;
@@ -64,10 +65,10 @@ module evt_host (
     reg  [29:0]  command;
     reg          data_valid;
     reg          read_wait;
-    reg  [12:0]  read_source;
     reg          response_valid;
     reg  [127:0] response;
-    reg  [2:0]   settle;
+    reg  [3:0]   settle;
+    reg  [2:0]   clear_wait;
 
     // Step state and counters
     reg          running;
@@ -87,7 +88,12 @@ module evt_host (
     reg  [15:0]  time_a_result;
     reg  [15:0]  time_b_beat;
 
-    // Port events as registered at the spine centre
+    // Port events, registered on arrival and again beside the logic that uses them
+    reg  [7:0]   started_in;
+    reg  [55:0]  started_slot_in;
+    reg  [7:0]   result_in;
+    reg  [55:0]  result_slot_in;
+    reg  [7:0]   overflow_in;
     reg  [7:0]   started_q;
     reg  [55:0]  started_slot_q;
     reg  [7:0]   result_q;
@@ -121,15 +127,40 @@ module evt_host (
     wire exec_read   = command_valid & is_read & ~to_none & ~running & ~read_wait & ~response_valid;
     wire read_null   = command_valid & is_read & to_none & ~running & ~response_valid;
     wire exec_wake   = command_valid & is_wake & ~running;
-    wire exec_start  = command_valid & is_start & ~running & (settle == 3'd0);
+    wire exec_start  = command_valid & is_start & ~running & (settle == 4'd0);
     wire exec_status = command_valid & is_status & ~response_valid;
     wire exec_perf   = command_valid & is_perf & ~response_valid;
     wire exec_clear  = command_valid & is_clear;
     wire exec_probe  = command_valid & is_probe;
     wire exec_other  = command_valid & is_other;
 
-    wire [12:0] rvalid_all = {memory_rvalid, walker_rvalid, port_rvalid};
-    wire read_return = read_wait & (|(read_source & rvalid_all));
+    // Register the read data on arrival; only the one target read answers
+    reg          read_valid;
+    reg  [127:0] read_word;
+    integer      half;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+        end else begin
+            read_valid <= (|half_rvalid) | memory_rvalid;
+        end
+    end
+
+    reg  [127:0] read_any;
+
+    always @* begin
+        read_any = memory_rdata & {128{memory_rvalid}};
+        for (half = 0; half < 2; half = half + 1) begin
+            read_any = read_any | (half_rdata[128*half +: 128] & {128{half_rvalid[half]}});
+        end
+    end
+
+    always @(posedge clk) begin
+        read_word <= read_any;
+    end
+
+    wire read_return = read_wait & read_valid;
 
     wire command_done = exec_write | read_return | read_null | exec_wake | exec_start |
                         exec_status | exec_perf | exec_clear | exec_probe | exec_other;
@@ -233,43 +264,29 @@ module evt_host (
     // Wait for the read data of the one target that was read
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_wait   <= 1'b0;
-            read_source <= 13'd0;
+            read_wait <= 1'b0;
         end else if (exec_read) begin
-            read_wait   <= 1'b1;
-            read_source <= {to_memory, to_sens ? walker_select : 4'd0, to_port ? port_select : 8'd0};
+            read_wait <= 1'b1;
         end else if (read_return) begin
             read_wait <= 1'b0;
         end
     end
 
-    // Let accesses settle in the ports before a step starts
+    // Let accesses settle in the ports before a step starts. The count covers
+    // the registers at both ends of the spine and the scheduler's flag registers.
     always @(posedge clk) begin
         if (!rst_n) begin
-            settle <= 3'd0;
+            settle <= 4'd0;
         end else if (exec_access) begin
-            settle <= 3'd7;
-        end else if (settle != 3'd0) begin
-            settle <= settle - 3'd1;
-        end
-    end
-
-    // Select the read word, zero-extended
-    reg [127:0] read_word;
-    integer i;
-
-    always @(*) begin
-        read_word = memory_rdata & {128{read_source[12]}};
-        for (i = 0; i < 4; i = i + 1) begin
-            read_word[63:0] = read_word[63:0] | (walker_rdata[64*i +: 64] & {64{read_source[8+i]}});
-        end
-        for (i = 0; i < 8; i = i + 1) begin
-            read_word = read_word | (port_rdata[128*i +: 128] & {128{read_source[i]}});
+            settle <= 4'd11;
+        end else if (settle != 4'd0) begin
+            settle <= settle - 4'd1;
         end
     end
 
     // Status and performance words
-    wire [127:0] status_word = {64'd0, step_count, 10'd0, port_enable, walker_order_error, overflow, done, running};
+    wire [127:0] status_word = {64'd0, step_count, 10'd0, port_enable, order_error & {4{clear_wait == 3'd0}},
+                                overflow, done, running};
     wire [127:0] perf_word = {16'd0, time_b_beat, time_a_result, time_a_beat, step_cycles, ops_started};
 
     // Load the response register. It moves to the output register only when
@@ -338,22 +355,47 @@ module evt_host (
     // Register the port events on arrival
     always @(posedge clk) begin
         if (!rst_n) begin
-            started_q  <= 8'd0;
-            result_q   <= 8'd0;
-            overflow_q <= 8'd0;
+            started_in  <= 8'd0;
+            result_in   <= 8'd0;
+            overflow_in <= 8'd0;
+            started_q   <= 8'd0;
+            result_q    <= 8'd0;
+            overflow_q  <= 8'd0;
         end else begin
-            started_q  <= port_started;
-            result_q   <= port_result_seen;
-            overflow_q <= port_overflow;
+            started_in  <= port_started;
+            result_in   <= port_result_seen;
+            overflow_in <= port_overflow;
+            started_q   <= started_in;
+            result_q    <= result_in;
+            overflow_q  <= overflow_in;
         end
     end
 
     always @(posedge clk) begin
-        started_slot_q <= port_started_slot;
-        result_slot_q  <= port_result_slot;
+        started_slot_in <= port_started_slot;
+        result_slot_in  <= port_result_slot;
+        started_slot_q  <= started_slot_in;
+        result_slot_q   <= result_slot_in;
     end
 
-    // Sticky errors, the order errors held in the walkers
+    // Sticky errors, the order errors held in the walkers. A clear reaches the
+    // walkers and returns in five cycles, so the status word hides the order
+    // errors until then.
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            order_error <= 4'd0;
+            clear_wait  <= 3'd0;
+        end else begin
+            order_error <= walker_order_error;
+            if (exec_clear) begin
+                clear_wait <= 3'd5;
+            end else if (clear_wait != 3'd0) begin
+                clear_wait <= clear_wait - 3'd1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             overflow    <= 8'd0;
@@ -394,9 +436,24 @@ module evt_host (
     wire [15:0] now = ((|step_cycles[31:16]) | (&step_cycles[15:0])) ? 16'hFFFE : step_cycles[15:0];
     wire [2:0] a_port = probe_a[9:7];
     wire [2:0] b_port = probe_b[9:7];
-    wire a_beat_hit = started_q[a_port] & (started_slot_q[7*a_port +: 7] == probe_a[6:0]);
-    wire a_result_hit = result_q[a_port] & (result_slot_q[7*a_port +: 7] == probe_a[6:0]);
-    wire b_beat_hit = started_q[b_port] & (started_slot_q[7*b_port +: 7] == probe_b[6:0]);
+    // Register the probe matches first; every event then lands one cycle
+    // late, so the differences between them stay exact
+    reg a_beat_hit;
+    reg a_result_hit;
+    reg b_beat_hit;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_beat_hit   <= 1'b0;
+            a_result_hit <= 1'b0;
+            b_beat_hit   <= 1'b0;
+        end else begin
+            a_beat_hit   <= started_q[a_port] & (started_slot_q[7*a_port +: 7] == probe_a[6:0]);
+            a_result_hit <= result_q[a_port] & (result_slot_q[7*a_port +: 7] == probe_a[6:0]);
+            b_beat_hit   <= started_q[b_port] & (started_slot_q[7*b_port +: 7] == probe_b[6:0]);
+        end
+    end
+
     wire a_beat_seen = ~&time_a_beat;
     wire a_result_seen = ~&time_a_result;
     wire b_beat_seen = ~&time_b_beat;

@@ -25,28 +25,31 @@ module evt_port #(
     output reg          work_idle,
     output reg          ready_any,
     output reg          tile_idle,
-    output wire         started,
-    output wire [6:0]   started_slot,
-    output wire         result_seen,
-    output wire [6:0]   result_slot,
-    output wire         overflow,
+    output reg          started,
+    output reg  [6:0]   started_slot,
+    output reg          result_seen,
+    output reg  [6:0]   result_slot,
+    output reg          overflow,
 
-    // Router
+    // Walker of this row
     output wire         walk_valid,
-    input  wire         walk_ready,
+    input  wire         walk_grant,
     output wire [9:0]   walk_sens,
     output wire [127:0] walk_data,
     output wire [7:0]   walk_tag,
 
-    // Memory controller
+    // Lists in other rows' banks and memory requests, registered
+    output wire         far_valid,
     output wire         mem_valid,
-    input  wire         mem_ready,
-    output wire         mem_write,
-    output wire [8:0]   mem_addr,
-    output wire [127:0] mem_data,
-    output wire [8:0]   mem_dst,
-    output wire [9:0]   mem_sens,
-    output wire [6:0]   mem_slot,
+    input  wire         far_grant,
+    input  wire         mem_grant,
+    output wire         out_write,
+    output wire [8:0]   out_addr,
+    output wire [127:0] out_data,
+    output wire [8:0]   out_dst,
+    output wire [9:0]   out_sens,
+    output wire [6:0]   out_slot,
+    output wire [7:0]   out_tag,
 
     // Wakes, dones and copies
     input  wire [3:0]   wake_valid,
@@ -68,9 +71,20 @@ module evt_port #(
     input  wire [9:0]   host_addr,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [127:0] host_wdata,
-    output wire         host_rvalid,
-    output wire [127:0] host_rdata
+    output reg          host_rvalid,
+    output reg  [127:0] host_rdata
 );
+
+    // Register the scheduler's enable at this end of the spine
+    reg select_enable_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            select_enable_q <= 1'b0;
+        end else begin
+            select_enable_q <= select_enable;
+        end
+    end
 
     // Select
     wire       select_valid;
@@ -91,7 +105,7 @@ module evt_port #(
         .done_tag      (done_tag),
         .host_wake     (host_valid & host_wake),
         .host_slot     (host_addr[6:0]),
-        .select_enable (select_enable),
+        .select_enable (select_enable_q),
         .issue_free    (issue_free),
         .select_valid  (select_valid),
         .select_slot   (select_slot),
@@ -122,6 +136,10 @@ module evt_port #(
     );
 
     // Issue pipeline
+    wire         issue_rvalid;
+    wire [127:0] issue_rdata;
+    wire         issue_started;
+    wire [6:0]   issue_started_slot;
     wire [1:0]   bank_urgent;
     wire [1:0]   read_valid;
     wire [7:0]   read_addr_0;
@@ -149,8 +167,8 @@ module evt_port #(
         .host_wake     (host_wake),
         .host_addr     (host_addr[8:0]),
         .host_wdata    (host_wdata[63:0]),
-        .host_rvalid   (host_rvalid),
-        .host_rdata    (host_rdata),
+        .host_rvalid   (issue_rvalid),
+        .host_rdata    (issue_rdata),
         .bank_urgent (bank_urgent),
         .read_valid    (read_valid),
         .read_addr_0   (read_addr_0),
@@ -161,19 +179,24 @@ module evt_port #(
         .op_ready      (op_ready),
         .op_data       (op_data),
         .op_ctl        (op_ctl),
-        .started       (started),
-        .started_slot  (started_slot),
+        .started       (issue_started),
+        .started_slot  (issue_started_slot),
         .empty         (issue_empty)
     );
 
     // Result buffer
+    wire         buffer_result_seen;
+    wire [6:0]   buffer_result_slot;
+    wire         buffer_overflow;
     wire [1:0]   write_room;
     wire         write_valid;
     wire [8:0]   write_addr;
     wire [127:0] write_data;
     wire         result_empty;
 
-    evt_port_result u_result (
+    evt_port_result #(
+        .ROW (PORT / 2)
+    ) u_result (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -186,33 +209,52 @@ module evt_port #(
         .write_addr   (write_addr),
         .write_data   (write_data),
         .walk_valid   (walk_valid),
-        .walk_ready   (walk_ready),
+        .walk_grant   (walk_grant),
         .walk_sens    (walk_sens),
         .walk_data    (walk_data),
         .walk_tag     (walk_tag),
+        .far_valid    (far_valid),
         .mem_valid    (mem_valid),
-        .mem_ready    (mem_ready),
-        .mem_write    (mem_write),
-        .mem_addr     (mem_addr),
-        .mem_data     (mem_data),
-        .mem_dst      (mem_dst),
-        .mem_sens     (mem_sens),
-        .mem_slot     (mem_slot),
+        .far_grant    (far_grant),
+        .mem_grant    (mem_grant),
+        .out_write    (out_write),
+        .out_addr     (out_addr),
+        .out_data     (out_data),
+        .out_dst      (out_dst),
+        .out_sens     (out_sens),
+        .out_slot     (out_slot),
+        .out_tag      (out_tag),
         .local_clear  (local_clear),
         .local_slot   (local_slot),
         .update_start (update_start),
-        .result_seen  (result_seen),
-        .result_slot  (result_slot),
-        .overflow     (overflow),
+        .result_seen  (buffer_result_seen),
+        .result_slot  (buffer_result_slot),
+        .overflow     (buffer_overflow),
         .empty        (result_empty)
     );
 
-    // Second writer: the copy bus, or the host while the engine is stopped
-    wire         copy_here = copy_valid & (copy_port == PORT[2:0]);
-    wire         host_bank_write = host_valid & ~host_wake & host_write & host_target;
-    wire [8:0]   second_addr = copy_here ? copy_addr : host_addr[8:0];
-    wire [127:0] second_data = copy_here ? copy_data : host_wdata;
-    wire         second_valid = copy_here | host_bank_write;
+    // Register the second writer at the port: a copy from the bus, or the
+    // host while the engine is stopped
+    wire copy_here = copy_valid & (copy_port == PORT[2:0]);
+    wire host_bank_write = host_valid & ~host_wake & host_write & host_target;
+    reg          second_valid;
+    reg  [8:0]   second_addr;
+    reg  [127:0] second_data;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            second_valid <= 1'b0;
+        end else begin
+            second_valid <= copy_here | host_bank_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (copy_here | host_bank_write) begin
+            second_addr <= copy_here ? copy_addr : host_addr[8:0];
+            second_data <= copy_here ? copy_data : host_wdata;
+        end
+    end
 
     // Signal banks and their write queues
     wire [1:0]   bank_ce;
@@ -300,9 +342,36 @@ module evt_port #(
             tile_idle <= 1'b0;
         end else begin
             upd_open  <= upd_open_request;
-            work_idle <= select_quiet & result_empty & (&queue_empty) & issue_empty;
+            work_idle <= select_quiet & result_empty & (&queue_empty) & issue_empty & ~second_valid;
             ready_any <= ready_nonzero;
             tile_idle <= upd_idle;
+        end
+    end
+
+    // Register the events and host read data again at this end of the spine
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            started     <= 1'b0;
+            result_seen <= 1'b0;
+            overflow    <= 1'b0;
+            host_rvalid <= 1'b0;
+        end else begin
+            started     <= issue_started;
+            result_seen <= buffer_result_seen;
+            overflow    <= buffer_overflow;
+            host_rvalid <= issue_rvalid;
+        end
+    end
+
+    always @(posedge clk) begin
+        started_slot <= issue_started_slot;
+        result_slot  <= buffer_result_slot;
+    end
+
+    // Zero the read data outside its pulse, so that the read tree can OR it
+    always @(posedge clk) begin
+        if (issue_rvalid | host_rvalid) begin
+            host_rdata <= issue_rdata & {128{issue_rvalid}};
         end
     end
 

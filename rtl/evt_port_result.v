@@ -1,6 +1,8 @@
 // Port result buffer and write-back
 
-module evt_port_result (
+module evt_port_result #(
+    parameter ROW = 0
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -17,22 +19,26 @@ module evt_port_result (
     output wire [8:0]   write_addr,
     output wire [127:0] write_data,
 
-    // Router
+    // Walker of this row, with the grant registered at the router
     output wire         walk_valid,
-    input  wire         walk_ready,
+    input  wire         walk_grant,
     output wire [9:0]   walk_sens,
     output wire [127:0] walk_data,
     output wire [7:0]   walk_tag,
 
-    // Memory controller
-    output wire         mem_valid,
-    input  wire         mem_ready,
-    output wire         mem_write,
-    output wire [8:0]   mem_addr,
-    output wire [127:0] mem_data,
-    output wire [8:0]   mem_dst,
-    output wire [9:0]   mem_sens,
-    output wire [6:0]   mem_slot,
+    // Requests that cross the spine: lists in other rows' banks and the
+    // memory controller, registered here and granted from a register there
+    output reg          far_valid,
+    output reg          mem_valid,
+    input  wire         far_grant,
+    input  wire         mem_grant,
+    output reg          out_write,
+    output reg  [8:0]   out_addr,
+    output reg  [127:0] out_data,
+    output reg  [8:0]   out_dst,
+    output reg  [9:0]   out_sens,
+    output reg  [6:0]   out_slot,
+    output reg  [7:0]   out_tag,
 
     // Slot and update accounting
     output wire         local_clear,
@@ -52,17 +58,23 @@ module evt_port_result (
     localparam KIND_MEMORY   = 2'd2;
     localparam KIND_UPDATE   = 2'd3;
 
-    // Entry 0 is the head; the overflow flag is taken on arrival and not kept
-    wire [511:0] entry_data;
-    wire [155:0] entry_ctl;
-    reg  [2:0]   count;
+    // The head has a register of its own, so that the words that leave the
+    // port come straight from flops. Up to three entries wait behind it, in
+    // place between the read and write pointers. The overflow flag is taken
+    // on arrival and not kept.
+    reg          head_valid;
+    reg  [127:0] head_data;
+    reg  [38:0]  head_ctl;
+    wire [383:0] entry_data;
+    wire [116:0] entry_ctl;
+    reg  [1:0]   read_pointer;
+    reg  [1:0]   write_pointer;
+    reg  [1:0]   waiting;
     reg          written;
 
     wire [38:0] arrival_ctl = {res_ctl[39:5], res_ctl[3:0]};
 
     // Head fields
-    wire [127:0] head_data    = entry_data[127:0];
-    wire [38:0]  head_ctl     = entry_ctl[38:0];
     wire [1:0]   head_kind    = head_ctl[1:0];
     wire         head_changed = head_ctl[2];
     wire         head_memory  = head_ctl[3];
@@ -71,7 +83,6 @@ module evt_port_result (
     wire [9:0]   head_sens    = head_ctl[29:20];
     wire [8:0]   head_maddr   = head_ctl[38:30];
 
-    wire head_valid  = (count != 3'd0);
     wire is_result   = (head_kind == KIND_RESULT);
     wire is_update   = (head_kind == KIND_UPDATE);
     wire needs_walk  = (is_result | (is_update & ~head_memory)) & head_changed;
@@ -83,67 +94,123 @@ module evt_port_result (
     assign write_addr  = head_dst;
     assign write_data  = head_data;
 
-    assign walk_valid = head_valid & needs_walk & (written | dst_room);
+    wire own_row    = (head_sens[9:8] == ROW[1:0]);
+    wire walk_ready = written | dst_room;
+    wire [7:0] head_tag = is_update ? 8'h80 : {1'b0, head_slot};
+
+    assign walk_valid = head_valid & needs_walk & own_row & walk_ready;
     assign walk_sens  = head_sens;
     assign walk_data  = head_data;
-    assign walk_tag   = is_update ? 8'h80 : {1'b0, head_slot};
+    assign walk_tag   = head_tag;
 
-    assign mem_valid = head_valid & to_memory;
-    assign mem_write = is_update;
-    assign mem_addr  = head_maddr;
-    assign mem_data  = head_data;
-    assign mem_dst   = head_dst;
-    assign mem_sens  = head_sens;
-    assign mem_slot  = head_slot;
+    // Register the grant of a crossing request at this end
+    reg far_grant_q;
 
-    // Free the head once its work is handed over
-    wire pop = head_valid & (needs_walk ? (walk_valid & walk_ready) : (to_memory ? mem_ready : 1'b1));
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            far_grant_q <= 1'b0;
+        end else begin
+            far_grant_q <= far_grant | mem_grant;
+        end
+    end
+
+    // Free the head in the cycle after its grant reaches this end. The
+    // arbiters ignore the head's request until then.
+    wire pop = head_valid & (needs_walk ? (own_row ? walk_grant : far_grant_q) :
+                                          (to_memory ? far_grant_q : 1'b1));
+
+    // Mirror the head into the crossing request register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            far_valid <= 1'b0;
+            mem_valid <= 1'b0;
+        end else begin
+            far_valid <= head_valid & ~pop & needs_walk & ~own_row & walk_ready;
+            mem_valid <= head_valid & ~pop & to_memory;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (head_valid) begin
+            out_write <= is_update;
+            out_addr  <= head_maddr;
+            out_data  <= head_data;
+            out_dst   <= head_dst;
+            out_sens  <= head_sens;
+            out_slot  <= head_slot;
+            out_tag   <= head_tag;
+        end
+    end
 
     assign local_clear  = head_valid & ~needs_walk & ~to_memory & ~is_update;
     assign local_slot   = head_slot;
     assign update_start = pop & is_update & (head_memory | head_changed);
 
+    // Refill the head from the oldest waiting entry, or from the arrival
+    wire head_load = ~head_valid | pop;
+    wire from_entry = head_load & (waiting != 2'd0);
+    wire from_arrival = head_load & (waiting == 2'd0) & res_valid;
+    wire to_entry = res_valid & ~from_arrival;
+
+    function [1:0] next_index;
+        input [1:0] index;
+        begin
+            next_index = (index == 2'd2) ? 2'd0 : index + 2'd1;
+        end
+    endfunction
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            count      <= 3'd0;
-            written    <= 1'b0;
-            res_credit <= 1'b0;
+            head_valid    <= 1'b0;
+            read_pointer  <= 2'd0;
+            write_pointer <= 2'd0;
+            waiting       <= 2'd0;
+            written       <= 1'b0;
+            res_credit    <= 1'b0;
         end else begin
-            count      <= count + {2'd0, res_valid} - {2'd0, pop};
-            written    <= ~pop & (written | write_valid);
-            res_credit <= pop;
+            head_valid    <= (head_valid & ~pop) | from_entry | from_arrival;
+            read_pointer  <= from_entry ? next_index(read_pointer) : read_pointer;
+            write_pointer <= to_entry ? next_index(write_pointer) : write_pointer;
+            waiting       <= waiting + {1'b0, to_entry} - {1'b0, from_entry};
+            written       <= ~pop & (written | write_valid);
+            res_credit    <= pop;
         end
     end
 
-    // Shift on pop; the arrival lands behind the last entry that stays
-    wire [2:0] arrival_index = count - {2'd0, pop};
+    // Head register
+    wire head_clk;
 
+    evt_clock_gate u_head_gate (
+        .clk       (clk),
+        .enable    (from_entry | from_arrival),
+        .scan_en   (scan_en),
+        .gated_clk (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_data <= from_entry ? entry_data[128*read_pointer +: 128] : res_data;
+        head_ctl  <= from_entry ? entry_ctl[39*read_pointer +: 39] : arrival_ctl;
+    end
+
+    // Take each arrival that finds the head busy at the write pointer
     genvar index;
     generate
-        for (index = 0; index < 4; index = index + 1) begin : g_entry
-            wire take_next    = pop & (index + 1 < count);
-            wire take_arrival = res_valid & (arrival_index == index);
+        for (index = 0; index < 3; index = index + 1) begin : g_entry
+            wire take_arrival = to_entry & (write_pointer == index);
             wire entry_clk;
             reg  [127:0] data_q;
             reg  [38:0]  ctl_q;
 
             evt_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (take_next | take_arrival),
+                .enable    (take_arrival),
                 .scan_en   (scan_en),
                 .gated_clk (entry_clk)
             );
 
-            if (index < 3) begin : g_shift
-                always @(posedge entry_clk) begin
-                    data_q <= take_next ? entry_data[128*index+128 +: 128] : res_data;
-                    ctl_q  <= take_next ? entry_ctl[39*index+39 +: 39] : arrival_ctl;
-                end
-            end else begin : g_last
-                always @(posedge entry_clk) begin
-                    data_q <= res_data;
-                    ctl_q  <= arrival_ctl;
-                end
+            always @(posedge entry_clk) begin
+                data_q <= res_data;
+                ctl_q  <= arrival_ctl;
             end
 
             assign entry_data[128*index +: 128] = data_q;

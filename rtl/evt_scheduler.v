@@ -11,6 +11,7 @@ module evt_scheduler (
     input  wire [3:0] walker_idle,
     input  wire       memory_idle,
     input  wire       copy_idle,
+    input  wire       router_idle,
     output reg  [7:0] select_enable,
     output reg        upd_open_request,
     output reg        step_done
@@ -23,16 +24,44 @@ module evt_scheduler (
     reg       tiles_idle;
     reg [1:0] quiet_count;
 
-    // Register the reduced flags, which travel from every port to the spine centre
+    // Register every flag on arrival, since each crosses the spine, then reduce
+    reg [7:0] work_idle_q;
+    reg [7:0] ready_any_q;
+    reg [7:0] tile_idle_q;
+    reg [3:0] walker_idle_q;
+    reg       memory_idle_q;
+    reg       copy_idle_q;
+    reg       router_idle_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            work_idle_q   <= 8'd0;
+            ready_any_q   <= 8'd0;
+            tile_idle_q   <= 8'd0;
+            walker_idle_q <= 4'd0;
+            memory_idle_q <= 1'b0;
+            copy_idle_q   <= 1'b0;
+            router_idle_q <= 1'b0;
+        end else begin
+            work_idle_q   <= work_idle;
+            ready_any_q   <= ready_any;
+            tile_idle_q   <= tile_idle;
+            walker_idle_q <= walker_idle;
+            memory_idle_q <= memory_idle;
+            copy_idle_q   <= copy_idle;
+            router_idle_q <= router_idle;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             engine_idle <= 1'b0;
             ready_none  <= 1'b0;
             tiles_idle  <= 1'b0;
         end else begin
-            engine_idle <= (&work_idle) & (&walker_idle) & memory_idle & copy_idle;
-            ready_none  <= ~|(ready_any & port_enable);
-            tiles_idle  <= &tile_idle;
+            engine_idle <= (&work_idle_q) & (&walker_idle_q) & memory_idle_q & copy_idle_q & router_idle_q;
+            ready_none  <= ~|(ready_any_q & port_enable);
+            tiles_idle  <= &tile_idle_q;
         end
     end
 

@@ -72,22 +72,29 @@ module evt_top (
     wire [55:0]   result_slot;
     wire [7:0]    overflow;
 
-    // Router requests: ports 0 to 7, then the memory controller
-    wire [8:0]    walk_valid;
-    wire [8:0]    walk_ready;
-    wire [89:0]   walk_sens;
-    wire [1151:0] walk_data;
-    wire [71:0]   walk_tag;
+    // Lists of each port's own row
+    wire [7:0]    walk_valid;
+    wire [7:0]    walk_grant;
+    wire [79:0]   walk_sens;
+    wire [1023:0] walk_data;
+    wire [63:0]   walk_tag;
+
+    // Registered requests that cross the spine: ports 0 to 7, then the
+    // memory controller's list
+    wire [8:0]    far_valid;
+    wire [8:0]    far_grant;
+    wire [89:0]   far_sens;
+    wire [1151:0] far_data;
+    wire [71:0]   far_tag;
     wire [2:0]    memory_walk_port;
+    wire          router_idle;
 
     // Memory controller requests
     wire [7:0]    mem_valid;
-    wire [7:0]    mem_ready;
+    wire [7:0]    mem_grant;
     wire [7:0]    mem_write;
     wire [71:0]   mem_addr;
-    wire [1023:0] mem_data;
     wire [71:0]   mem_dst;
-    wire [79:0]   mem_sens;
     wire [55:0]   mem_slot;
 
     // List starts
@@ -113,10 +120,10 @@ module evt_top (
     wire [14:0]   copy_request_port;
     wire [44:0]   copy_request_addr;
     wire [639:0]  copy_request_data;
-    wire          copy_valid;
-    wire [2:0]    copy_port;
-    wire [8:0]    copy_addr;
-    wire [127:0]  copy_data;
+    wire [1:0]    copy_valid;
+    wire [5:0]    copy_port;
+    wire [17:0]   copy_addr;
+    wire [255:0]  copy_data;
     wire          copy_idle;
 
     // Memory controller done and state
@@ -141,6 +148,7 @@ module evt_top (
     wire          memory_rvalid;
     wire [127:0]  memory_rdata;
     wire          error_clear;
+    wire [3:0]    host_order_error;
 
     // Ring and scan links
     wire [8:0]    ring_link;
@@ -167,13 +175,149 @@ module evt_top (
         end
     end
 
+    // Main reset, registered again for each row of the spine
+    reg  [3:0]    row_reset_n;
+
+    always @(posedge clk) begin
+        row_reset_n <= {4{main_sync_reset_n}};
+    end
+
+    // Host accesses, registered in the spine and again at each row. Row r
+    // serves ports 2r and 2r+1 and walker r.
+    reg  [7:0]    spine_port_access;
+    reg  [3:0]    spine_walker_access;
+    reg           spine_target;
+    reg           spine_write;
+    reg           spine_wake;
+    reg  [9:0]    spine_addr;
+    reg  [127:0]  spine_wdata;
+    reg           spine_error_clear;
+    reg  [7:0]    row_port_access;
+    reg  [3:0]    row_walker_access;
+    reg  [3:0]    row_target;
+    reg  [3:0]    row_write;
+    reg  [3:0]    row_wake;
+    reg  [39:0]   row_addr;
+    reg  [511:0]  row_wdata;
+    reg  [3:0]    row_error_clear;
+    integer       r;
+
+    always @(posedge clk) begin
+        if (!main_sync_reset_n) begin
+            spine_port_access   <= 8'd0;
+            spine_walker_access <= 4'd0;
+            spine_error_clear   <= 1'b0;
+        end else begin
+            spine_port_access   <= port_access;
+            spine_walker_access <= walker_access;
+            spine_error_clear   <= error_clear;
+        end
+    end
+
+    always @(posedge clk) begin
+        if ((|port_access) | (|walker_access)) begin
+            spine_target <= access_target;
+            spine_write  <= access_write;
+            spine_wake   <= access_wake;
+            spine_addr   <= access_addr;
+            spine_wdata  <= access_wdata;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            if (!row_reset_n[r]) begin
+                row_port_access[2*r +: 2] <= 2'd0;
+                row_walker_access[r]      <= 1'b0;
+                row_error_clear[r]        <= 1'b0;
+            end else begin
+                row_port_access[2*r +: 2] <= spine_port_access[2*r +: 2];
+                row_walker_access[r]      <= spine_walker_access[r];
+                row_error_clear[r]        <= spine_error_clear;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            if ((|spine_port_access[2*r +: 2]) | spine_walker_access[r]) begin
+                row_target[r]           <= spine_target;
+                row_write[r]            <= spine_write;
+                row_wake[r]             <= spine_wake;
+                row_addr[10*r +: 10]    <= spine_addr;
+                row_wdata[128*r +: 128] <= spine_wdata;
+            end
+        end
+    end
+
+    // Read data: ORed at each row, then for each half of the spine, since
+    // only the target read answers
+    reg  [3:0]    row_rvalid;
+    reg  [511:0]  row_rdata;
+    reg  [1:0]    half_rvalid;
+    reg  [255:0]  half_rdata;
+
+    always @(posedge clk) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            if (!row_reset_n[r]) begin
+                row_rvalid[r] <= 1'b0;
+            end else begin
+                row_rvalid[r] <= port_rvalid[2*r] | port_rvalid[2*r+1] | walker_rvalid[r];
+            end
+        end
+        if (!main_sync_reset_n) begin
+            half_rvalid <= 2'd0;
+        end else begin
+            half_rvalid <= {row_rvalid[3] | row_rvalid[2], row_rvalid[1] | row_rvalid[0]};
+        end
+    end
+
+    always @(posedge clk) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            row_rdata[128*r +: 128] <= (port_rdata[256*r +: 128] & {128{port_rvalid[2*r]}}) |
+                                       (port_rdata[256*r+128 +: 128] & {128{port_rvalid[2*r+1]}}) |
+                                       {64'd0, walker_rdata[64*r +: 64] & {64{walker_rvalid[r]}}};
+        end
+        for (r = 0; r < 2; r = r + 1) begin
+            half_rdata[128*r +: 128] <= (row_rdata[256*r +: 128] & {128{row_rvalid[2*r]}}) |
+                                        (row_rdata[256*r+128 +: 128] & {128{row_rvalid[2*r+1]}});
+        end
+    end
+
+    // Port events and list order errors, registered in the spine on their way to the host
+    reg  [7:0]    spine_started;
+    reg  [55:0]   spine_started_slot;
+    reg  [7:0]    spine_result_seen;
+    reg  [55:0]   spine_result_slot;
+    reg  [7:0]    spine_overflow;
+    reg  [3:0]    spine_order_error;
+
+    always @(posedge clk) begin
+        if (!main_sync_reset_n) begin
+            spine_started     <= 8'd0;
+            spine_result_seen <= 8'd0;
+            spine_overflow    <= 8'd0;
+            spine_order_error <= 4'd0;
+        end else begin
+            spine_started     <= started;
+            spine_result_seen <= result_seen;
+            spine_overflow    <= overflow;
+            spine_order_error <= order_error;
+        end
+    end
+
+    always @(posedge clk) begin
+        spine_started_slot <= started_slot;
+        spine_result_slot  <= result_slot;
+    end
+
     // Ports
 
     evt_port #(
         .PORT (0)
     ) u_port_0 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[0]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[0]),
         .op_ready         (op_ready[0]),
@@ -196,32 +340,35 @@ module evt_top (
         .result_slot      (result_slot[6:0]),
         .overflow         (overflow[0]),
         .walk_valid       (walk_valid[0]),
-        .walk_ready       (walk_ready[0]),
+        .walk_grant       (walk_grant[0]),
         .walk_sens        (walk_sens[9:0]),
         .walk_data        (walk_data[127:0]),
         .walk_tag         (walk_tag[7:0]),
+        .far_valid        (far_valid[0]),
         .mem_valid        (mem_valid[0]),
-        .mem_ready        (mem_ready[0]),
-        .mem_write        (mem_write[0]),
-        .mem_addr         (mem_addr[8:0]),
-        .mem_data         (mem_data[127:0]),
-        .mem_dst          (mem_dst[8:0]),
-        .mem_sens         (mem_sens[9:0]),
-        .mem_slot         (mem_slot[6:0]),
+        .far_grant        (far_grant[0]),
+        .mem_grant        (mem_grant[0]),
+        .out_write        (mem_write[0]),
+        .out_addr         (mem_addr[8:0]),
+        .out_data         (far_data[127:0]),
+        .out_dst          (mem_dst[8:0]),
+        .out_sens         (far_sens[9:0]),
+        .out_slot         (mem_slot[6:0]),
+        .out_tag          (far_tag[7:0]),
         .wake_valid       (port_wake_valid[3:0]),
         .wake_slot        (port_wake_slot[27:0]),
         .done_valid       (port_done_valid[4:0]),
         .done_tag         (port_done_tag[39:0]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[0]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[0]),
+        .copy_port        (copy_port[2:0]),
+        .copy_addr        (copy_addr[8:0]),
+        .copy_data        (copy_data[127:0]),
+        .host_valid       (row_port_access[0]),
+        .host_target      (row_target[0]),
+        .host_write       (row_write[0]),
+        .host_wake        (row_wake[0]),
+        .host_addr        (row_addr[9:0]),
+        .host_wdata       (row_wdata[127:0]),
         .host_rvalid      (port_rvalid[0]),
         .host_rdata       (port_rdata[127:0])
     );
@@ -230,7 +377,7 @@ module evt_top (
         .PORT (1)
     ) u_port_1 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[0]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[1]),
         .op_ready         (op_ready[1]),
@@ -253,32 +400,35 @@ module evt_top (
         .result_slot      (result_slot[13:7]),
         .overflow         (overflow[1]),
         .walk_valid       (walk_valid[1]),
-        .walk_ready       (walk_ready[1]),
+        .walk_grant       (walk_grant[1]),
         .walk_sens        (walk_sens[19:10]),
         .walk_data        (walk_data[255:128]),
         .walk_tag         (walk_tag[15:8]),
+        .far_valid        (far_valid[1]),
         .mem_valid        (mem_valid[1]),
-        .mem_ready        (mem_ready[1]),
-        .mem_write        (mem_write[1]),
-        .mem_addr         (mem_addr[17:9]),
-        .mem_data         (mem_data[255:128]),
-        .mem_dst          (mem_dst[17:9]),
-        .mem_sens         (mem_sens[19:10]),
-        .mem_slot         (mem_slot[13:7]),
+        .far_grant        (far_grant[1]),
+        .mem_grant        (mem_grant[1]),
+        .out_write        (mem_write[1]),
+        .out_addr         (mem_addr[17:9]),
+        .out_data         (far_data[255:128]),
+        .out_dst          (mem_dst[17:9]),
+        .out_sens         (far_sens[19:10]),
+        .out_slot         (mem_slot[13:7]),
+        .out_tag          (far_tag[15:8]),
         .wake_valid       (port_wake_valid[7:4]),
         .wake_slot        (port_wake_slot[55:28]),
         .done_valid       (port_done_valid[9:5]),
         .done_tag         (port_done_tag[79:40]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[1]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[0]),
+        .copy_port        (copy_port[2:0]),
+        .copy_addr        (copy_addr[8:0]),
+        .copy_data        (copy_data[127:0]),
+        .host_valid       (row_port_access[1]),
+        .host_target      (row_target[0]),
+        .host_write       (row_write[0]),
+        .host_wake        (row_wake[0]),
+        .host_addr        (row_addr[9:0]),
+        .host_wdata       (row_wdata[127:0]),
         .host_rvalid      (port_rvalid[1]),
         .host_rdata       (port_rdata[255:128])
     );
@@ -287,7 +437,7 @@ module evt_top (
         .PORT (2)
     ) u_port_2 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[1]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[2]),
         .op_ready         (op_ready[2]),
@@ -310,32 +460,35 @@ module evt_top (
         .result_slot      (result_slot[20:14]),
         .overflow         (overflow[2]),
         .walk_valid       (walk_valid[2]),
-        .walk_ready       (walk_ready[2]),
+        .walk_grant       (walk_grant[2]),
         .walk_sens        (walk_sens[29:20]),
         .walk_data        (walk_data[383:256]),
         .walk_tag         (walk_tag[23:16]),
+        .far_valid        (far_valid[2]),
         .mem_valid        (mem_valid[2]),
-        .mem_ready        (mem_ready[2]),
-        .mem_write        (mem_write[2]),
-        .mem_addr         (mem_addr[26:18]),
-        .mem_data         (mem_data[383:256]),
-        .mem_dst          (mem_dst[26:18]),
-        .mem_sens         (mem_sens[29:20]),
-        .mem_slot         (mem_slot[20:14]),
+        .far_grant        (far_grant[2]),
+        .mem_grant        (mem_grant[2]),
+        .out_write        (mem_write[2]),
+        .out_addr         (mem_addr[26:18]),
+        .out_data         (far_data[383:256]),
+        .out_dst          (mem_dst[26:18]),
+        .out_sens         (far_sens[29:20]),
+        .out_slot         (mem_slot[20:14]),
+        .out_tag          (far_tag[23:16]),
         .wake_valid       (port_wake_valid[11:8]),
         .wake_slot        (port_wake_slot[83:56]),
         .done_valid       (port_done_valid[14:10]),
         .done_tag         (port_done_tag[119:80]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[2]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[0]),
+        .copy_port        (copy_port[2:0]),
+        .copy_addr        (copy_addr[8:0]),
+        .copy_data        (copy_data[127:0]),
+        .host_valid       (row_port_access[2]),
+        .host_target      (row_target[1]),
+        .host_write       (row_write[1]),
+        .host_wake        (row_wake[1]),
+        .host_addr        (row_addr[19:10]),
+        .host_wdata       (row_wdata[255:128]),
         .host_rvalid      (port_rvalid[2]),
         .host_rdata       (port_rdata[383:256])
     );
@@ -344,7 +497,7 @@ module evt_top (
         .PORT (3)
     ) u_port_3 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[1]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[3]),
         .op_ready         (op_ready[3]),
@@ -367,32 +520,35 @@ module evt_top (
         .result_slot      (result_slot[27:21]),
         .overflow         (overflow[3]),
         .walk_valid       (walk_valid[3]),
-        .walk_ready       (walk_ready[3]),
+        .walk_grant       (walk_grant[3]),
         .walk_sens        (walk_sens[39:30]),
         .walk_data        (walk_data[511:384]),
         .walk_tag         (walk_tag[31:24]),
+        .far_valid        (far_valid[3]),
         .mem_valid        (mem_valid[3]),
-        .mem_ready        (mem_ready[3]),
-        .mem_write        (mem_write[3]),
-        .mem_addr         (mem_addr[35:27]),
-        .mem_data         (mem_data[511:384]),
-        .mem_dst          (mem_dst[35:27]),
-        .mem_sens         (mem_sens[39:30]),
-        .mem_slot         (mem_slot[27:21]),
+        .far_grant        (far_grant[3]),
+        .mem_grant        (mem_grant[3]),
+        .out_write        (mem_write[3]),
+        .out_addr         (mem_addr[35:27]),
+        .out_data         (far_data[511:384]),
+        .out_dst          (mem_dst[35:27]),
+        .out_sens         (far_sens[39:30]),
+        .out_slot         (mem_slot[27:21]),
+        .out_tag          (far_tag[31:24]),
         .wake_valid       (port_wake_valid[15:12]),
         .wake_slot        (port_wake_slot[111:84]),
         .done_valid       (port_done_valid[19:15]),
         .done_tag         (port_done_tag[159:120]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[3]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[0]),
+        .copy_port        (copy_port[2:0]),
+        .copy_addr        (copy_addr[8:0]),
+        .copy_data        (copy_data[127:0]),
+        .host_valid       (row_port_access[3]),
+        .host_target      (row_target[1]),
+        .host_write       (row_write[1]),
+        .host_wake        (row_wake[1]),
+        .host_addr        (row_addr[19:10]),
+        .host_wdata       (row_wdata[255:128]),
         .host_rvalid      (port_rvalid[3]),
         .host_rdata       (port_rdata[511:384])
     );
@@ -401,7 +557,7 @@ module evt_top (
         .PORT (4)
     ) u_port_4 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[2]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[4]),
         .op_ready         (op_ready[4]),
@@ -424,32 +580,35 @@ module evt_top (
         .result_slot      (result_slot[34:28]),
         .overflow         (overflow[4]),
         .walk_valid       (walk_valid[4]),
-        .walk_ready       (walk_ready[4]),
+        .walk_grant       (walk_grant[4]),
         .walk_sens        (walk_sens[49:40]),
         .walk_data        (walk_data[639:512]),
         .walk_tag         (walk_tag[39:32]),
+        .far_valid        (far_valid[4]),
         .mem_valid        (mem_valid[4]),
-        .mem_ready        (mem_ready[4]),
-        .mem_write        (mem_write[4]),
-        .mem_addr         (mem_addr[44:36]),
-        .mem_data         (mem_data[639:512]),
-        .mem_dst          (mem_dst[44:36]),
-        .mem_sens         (mem_sens[49:40]),
-        .mem_slot         (mem_slot[34:28]),
+        .far_grant        (far_grant[4]),
+        .mem_grant        (mem_grant[4]),
+        .out_write        (mem_write[4]),
+        .out_addr         (mem_addr[44:36]),
+        .out_data         (far_data[639:512]),
+        .out_dst          (mem_dst[44:36]),
+        .out_sens         (far_sens[49:40]),
+        .out_slot         (mem_slot[34:28]),
+        .out_tag          (far_tag[39:32]),
         .wake_valid       (port_wake_valid[19:16]),
         .wake_slot        (port_wake_slot[139:112]),
         .done_valid       (port_done_valid[24:20]),
         .done_tag         (port_done_tag[199:160]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[4]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[1]),
+        .copy_port        (copy_port[5:3]),
+        .copy_addr        (copy_addr[17:9]),
+        .copy_data        (copy_data[255:128]),
+        .host_valid       (row_port_access[4]),
+        .host_target      (row_target[2]),
+        .host_write       (row_write[2]),
+        .host_wake        (row_wake[2]),
+        .host_addr        (row_addr[29:20]),
+        .host_wdata       (row_wdata[383:256]),
         .host_rvalid      (port_rvalid[4]),
         .host_rdata       (port_rdata[639:512])
     );
@@ -458,7 +617,7 @@ module evt_top (
         .PORT (5)
     ) u_port_5 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[2]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[5]),
         .op_ready         (op_ready[5]),
@@ -481,32 +640,35 @@ module evt_top (
         .result_slot      (result_slot[41:35]),
         .overflow         (overflow[5]),
         .walk_valid       (walk_valid[5]),
-        .walk_ready       (walk_ready[5]),
+        .walk_grant       (walk_grant[5]),
         .walk_sens        (walk_sens[59:50]),
         .walk_data        (walk_data[767:640]),
         .walk_tag         (walk_tag[47:40]),
+        .far_valid        (far_valid[5]),
         .mem_valid        (mem_valid[5]),
-        .mem_ready        (mem_ready[5]),
-        .mem_write        (mem_write[5]),
-        .mem_addr         (mem_addr[53:45]),
-        .mem_data         (mem_data[767:640]),
-        .mem_dst          (mem_dst[53:45]),
-        .mem_sens         (mem_sens[59:50]),
-        .mem_slot         (mem_slot[41:35]),
+        .far_grant        (far_grant[5]),
+        .mem_grant        (mem_grant[5]),
+        .out_write        (mem_write[5]),
+        .out_addr         (mem_addr[53:45]),
+        .out_data         (far_data[767:640]),
+        .out_dst          (mem_dst[53:45]),
+        .out_sens         (far_sens[59:50]),
+        .out_slot         (mem_slot[41:35]),
+        .out_tag          (far_tag[47:40]),
         .wake_valid       (port_wake_valid[23:20]),
         .wake_slot        (port_wake_slot[167:140]),
         .done_valid       (port_done_valid[29:25]),
         .done_tag         (port_done_tag[239:200]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[5]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[1]),
+        .copy_port        (copy_port[5:3]),
+        .copy_addr        (copy_addr[17:9]),
+        .copy_data        (copy_data[255:128]),
+        .host_valid       (row_port_access[5]),
+        .host_target      (row_target[2]),
+        .host_write       (row_write[2]),
+        .host_wake        (row_wake[2]),
+        .host_addr        (row_addr[29:20]),
+        .host_wdata       (row_wdata[383:256]),
         .host_rvalid      (port_rvalid[5]),
         .host_rdata       (port_rdata[767:640])
     );
@@ -515,7 +677,7 @@ module evt_top (
         .PORT (6)
     ) u_port_6 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[3]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[6]),
         .op_ready         (op_ready[6]),
@@ -538,32 +700,35 @@ module evt_top (
         .result_slot      (result_slot[48:42]),
         .overflow         (overflow[6]),
         .walk_valid       (walk_valid[6]),
-        .walk_ready       (walk_ready[6]),
+        .walk_grant       (walk_grant[6]),
         .walk_sens        (walk_sens[69:60]),
         .walk_data        (walk_data[895:768]),
         .walk_tag         (walk_tag[55:48]),
+        .far_valid        (far_valid[6]),
         .mem_valid        (mem_valid[6]),
-        .mem_ready        (mem_ready[6]),
-        .mem_write        (mem_write[6]),
-        .mem_addr         (mem_addr[62:54]),
-        .mem_data         (mem_data[895:768]),
-        .mem_dst          (mem_dst[62:54]),
-        .mem_sens         (mem_sens[69:60]),
-        .mem_slot         (mem_slot[48:42]),
+        .far_grant        (far_grant[6]),
+        .mem_grant        (mem_grant[6]),
+        .out_write        (mem_write[6]),
+        .out_addr         (mem_addr[62:54]),
+        .out_data         (far_data[895:768]),
+        .out_dst          (mem_dst[62:54]),
+        .out_sens         (far_sens[69:60]),
+        .out_slot         (mem_slot[48:42]),
+        .out_tag          (far_tag[55:48]),
         .wake_valid       (port_wake_valid[27:24]),
         .wake_slot        (port_wake_slot[195:168]),
         .done_valid       (port_done_valid[34:30]),
         .done_tag         (port_done_tag[279:240]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[6]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[1]),
+        .copy_port        (copy_port[5:3]),
+        .copy_addr        (copy_addr[17:9]),
+        .copy_data        (copy_data[255:128]),
+        .host_valid       (row_port_access[6]),
+        .host_target      (row_target[3]),
+        .host_write       (row_write[3]),
+        .host_wake        (row_wake[3]),
+        .host_addr        (row_addr[39:30]),
+        .host_wdata       (row_wdata[511:384]),
         .host_rvalid      (port_rvalid[6]),
         .host_rdata       (port_rdata[895:768])
     );
@@ -572,7 +737,7 @@ module evt_top (
         .PORT (7)
     ) u_port_7 (
         .clk              (clk),
-        .rst_n            (main_sync_reset_n),
+        .rst_n            (row_reset_n[3]),
         .scan_en          (scan_en),
         .op_valid         (op_valid[7]),
         .op_ready         (op_ready[7]),
@@ -595,32 +760,35 @@ module evt_top (
         .result_slot      (result_slot[55:49]),
         .overflow         (overflow[7]),
         .walk_valid       (walk_valid[7]),
-        .walk_ready       (walk_ready[7]),
+        .walk_grant       (walk_grant[7]),
         .walk_sens        (walk_sens[79:70]),
         .walk_data        (walk_data[1023:896]),
         .walk_tag         (walk_tag[63:56]),
+        .far_valid        (far_valid[7]),
         .mem_valid        (mem_valid[7]),
-        .mem_ready        (mem_ready[7]),
-        .mem_write        (mem_write[7]),
-        .mem_addr         (mem_addr[71:63]),
-        .mem_data         (mem_data[1023:896]),
-        .mem_dst          (mem_dst[71:63]),
-        .mem_sens         (mem_sens[79:70]),
-        .mem_slot         (mem_slot[55:49]),
+        .far_grant        (far_grant[7]),
+        .mem_grant        (mem_grant[7]),
+        .out_write        (mem_write[7]),
+        .out_addr         (mem_addr[71:63]),
+        .out_data         (far_data[1023:896]),
+        .out_dst          (mem_dst[71:63]),
+        .out_sens         (far_sens[79:70]),
+        .out_slot         (mem_slot[55:49]),
+        .out_tag          (far_tag[63:56]),
         .wake_valid       (port_wake_valid[31:28]),
         .wake_slot        (port_wake_slot[223:196]),
         .done_valid       (port_done_valid[39:35]),
         .done_tag         (port_done_tag[319:280]),
-        .copy_valid       (copy_valid),
-        .copy_port        (copy_port),
-        .copy_addr        (copy_addr),
-        .copy_data        (copy_data),
-        .host_valid       (port_access[7]),
-        .host_target      (access_target),
-        .host_write       (access_write),
-        .host_wake        (access_wake),
-        .host_addr        (access_addr),
-        .host_wdata       (access_wdata),
+        .copy_valid       (copy_valid[1]),
+        .copy_port        (copy_port[5:3]),
+        .copy_addr        (copy_addr[17:9]),
+        .copy_data        (copy_data[255:128]),
+        .host_valid       (row_port_access[7]),
+        .host_target      (row_target[3]),
+        .host_write       (row_write[3]),
+        .host_wake        (row_wake[3]),
+        .host_addr        (row_addr[39:30]),
+        .host_wdata       (row_wdata[511:384]),
         .host_rvalid      (port_rvalid[7]),
         .host_rdata       (port_rdata[1023:896])
     );
@@ -630,17 +798,23 @@ module evt_top (
         .clk         (clk),
         .rst_n       (main_sync_reset_n),
         .walk_valid  (walk_valid),
-        .walk_ready  (walk_ready),
+        .walk_grant  (walk_grant),
         .walk_sens   (walk_sens),
         .walk_data   (walk_data),
         .walk_tag    (walk_tag),
+        .far_valid   (far_valid),
+        .far_grant   (far_grant),
+        .far_sens    (far_sens),
+        .far_data    (far_data),
+        .far_tag     (far_tag),
         .memory_port (memory_walk_port),
         .list_valid  (list_valid),
         .list_ready  (list_ready),
         .list_sens   (list_sens),
         .list_data   (list_data),
         .list_tag    (list_tag),
-        .list_port   (list_port)
+        .list_port   (list_port),
+        .idle        (router_idle)
     );
 
     // Sensitivity walkers
@@ -649,7 +823,7 @@ module evt_top (
         .BANK (0)
     ) u_walker_0 (
         .clk          (clk),
-        .rst_n        (main_sync_reset_n),
+        .rst_n        (row_reset_n[0]),
         .scan_en      (scan_en),
         .list_valid   (list_valid[0]),
         .list_ready   (list_ready[0]),
@@ -667,13 +841,13 @@ module evt_top (
         .copy_port    (copy_request_port[2:0]),
         .copy_addr    (copy_request_addr[8:0]),
         .copy_data    (copy_request_data[127:0]),
-        .error_clear  (error_clear),
+        .error_clear  (row_error_clear[0]),
         .order_error  (order_error[0]),
         .idle         (walker_idle[0]),
-        .host_valid   (walker_access[0]),
-        .host_write   (access_write),
-        .host_addr    (access_addr[7:0]),
-        .host_wdata   (access_wdata[63:0]),
+        .host_valid   (row_walker_access[0]),
+        .host_write   (row_write[0]),
+        .host_addr    (row_addr[7:0]),
+        .host_wdata   (row_wdata[63:0]),
         .host_rvalid  (walker_rvalid[0]),
         .host_rdata   (walker_rdata[63:0])
     );
@@ -682,7 +856,7 @@ module evt_top (
         .BANK (1)
     ) u_walker_1 (
         .clk          (clk),
-        .rst_n        (main_sync_reset_n),
+        .rst_n        (row_reset_n[1]),
         .scan_en      (scan_en),
         .list_valid   (list_valid[1]),
         .list_ready   (list_ready[1]),
@@ -700,13 +874,13 @@ module evt_top (
         .copy_port    (copy_request_port[5:3]),
         .copy_addr    (copy_request_addr[17:9]),
         .copy_data    (copy_request_data[255:128]),
-        .error_clear  (error_clear),
+        .error_clear  (row_error_clear[1]),
         .order_error  (order_error[1]),
         .idle         (walker_idle[1]),
-        .host_valid   (walker_access[1]),
-        .host_write   (access_write),
-        .host_addr    (access_addr[7:0]),
-        .host_wdata   (access_wdata[63:0]),
+        .host_valid   (row_walker_access[1]),
+        .host_write   (row_write[1]),
+        .host_addr    (row_addr[17:10]),
+        .host_wdata   (row_wdata[191:128]),
         .host_rvalid  (walker_rvalid[1]),
         .host_rdata   (walker_rdata[127:64])
     );
@@ -715,7 +889,7 @@ module evt_top (
         .BANK (2)
     ) u_walker_2 (
         .clk          (clk),
-        .rst_n        (main_sync_reset_n),
+        .rst_n        (row_reset_n[2]),
         .scan_en      (scan_en),
         .list_valid   (list_valid[2]),
         .list_ready   (list_ready[2]),
@@ -733,13 +907,13 @@ module evt_top (
         .copy_port    (copy_request_port[8:6]),
         .copy_addr    (copy_request_addr[26:18]),
         .copy_data    (copy_request_data[383:256]),
-        .error_clear  (error_clear),
+        .error_clear  (row_error_clear[2]),
         .order_error  (order_error[2]),
         .idle         (walker_idle[2]),
-        .host_valid   (walker_access[2]),
-        .host_write   (access_write),
-        .host_addr    (access_addr[7:0]),
-        .host_wdata   (access_wdata[63:0]),
+        .host_valid   (row_walker_access[2]),
+        .host_write   (row_write[2]),
+        .host_addr    (row_addr[27:20]),
+        .host_wdata   (row_wdata[319:256]),
         .host_rvalid  (walker_rvalid[2]),
         .host_rdata   (walker_rdata[191:128])
     );
@@ -748,7 +922,7 @@ module evt_top (
         .BANK (3)
     ) u_walker_3 (
         .clk          (clk),
-        .rst_n        (main_sync_reset_n),
+        .rst_n        (row_reset_n[3]),
         .scan_en      (scan_en),
         .list_valid   (list_valid[3]),
         .list_ready   (list_ready[3]),
@@ -766,13 +940,13 @@ module evt_top (
         .copy_port    (copy_request_port[11:9]),
         .copy_addr    (copy_request_addr[35:27]),
         .copy_data    (copy_request_data[511:384]),
-        .error_clear  (error_clear),
+        .error_clear  (row_error_clear[3]),
         .order_error  (order_error[3]),
         .idle         (walker_idle[3]),
-        .host_valid   (walker_access[3]),
-        .host_write   (access_write),
-        .host_addr    (access_addr[7:0]),
-        .host_wdata   (access_wdata[63:0]),
+        .host_valid   (row_walker_access[3]),
+        .host_write   (row_write[3]),
+        .host_addr    (row_addr[37:30]),
+        .host_wdata   (row_wdata[447:384]),
         .host_rvalid  (walker_rvalid[3]),
         .host_rdata   (walker_rdata[255:192])
     );
@@ -799,18 +973,18 @@ module evt_top (
         .rst_n        (main_sync_reset_n),
         .scan_en      (scan_en),
         .mem_valid    (mem_valid),
-        .mem_ready    (mem_ready),
+        .mem_grant    (mem_grant),
         .mem_write    (mem_write),
         .mem_addr     (mem_addr),
-        .mem_data     (mem_data),
+        .mem_data     (far_data[1023:0]),
         .mem_dst      (mem_dst),
-        .mem_sens     (mem_sens),
+        .mem_sens     (far_sens[79:0]),
         .mem_slot     (mem_slot),
-        .walk_valid   (walk_valid[8]),
-        .walk_ready   (walk_ready[8]),
-        .walk_sens    (walk_sens[89:80]),
-        .walk_data    (walk_data[1151:1024]),
-        .walk_tag     (walk_tag[71:64]),
+        .walk_valid   (far_valid[8]),
+        .walk_grant   (far_grant[8]),
+        .walk_sens    (far_sens[89:80]),
+        .walk_data    (far_data[1151:1024]),
+        .walk_tag     (far_tag[71:64]),
         .walk_port    (memory_walk_port),
         .copy_request (copy_request[4]),
         .copy_grant   (copy_grant[4]),
@@ -820,10 +994,10 @@ module evt_top (
         .done_valid   (memory_done_valid),
         .done_port    (memory_done_port),
         .done_tag     (memory_done_tag),
-        .host_valid   (memory_access),
-        .host_write   (access_write),
-        .host_addr    (access_addr[8:0]),
-        .host_wdata   (access_wdata),
+        .host_access  (memory_access),
+        .host_access_write (access_write),
+        .host_access_addr  (access_addr[8:0]),
+        .host_access_wdata (access_wdata),
         .host_rvalid  (memory_rvalid),
         .host_rdata   (memory_rdata),
         .idle         (memory_idle)
@@ -841,6 +1015,7 @@ module evt_top (
         .walker_idle      (walker_idle),
         .memory_idle      (memory_idle),
         .copy_idle        (copy_idle),
+        .router_idle      (router_idle),
         .select_enable    (select_enable),
         .upd_open_request (upd_open_request),
         .step_done        (step_done)
@@ -866,20 +1041,19 @@ module evt_top (
         .access_wake        (access_wake),
         .access_addr        (access_addr),
         .access_wdata       (access_wdata),
-        .port_rvalid        (port_rvalid),
-        .port_rdata         (port_rdata),
-        .walker_rvalid      (walker_rvalid),
-        .walker_rdata       (walker_rdata),
+        .half_rvalid        (half_rvalid),
+        .half_rdata         (half_rdata),
         .memory_rvalid      (memory_rvalid),
         .memory_rdata       (memory_rdata),
-        .port_started       (started),
-        .port_started_slot  (started_slot),
-        .port_result_seen   (result_seen),
-        .port_result_slot   (result_slot),
-        .port_overflow      (overflow),
-        .walker_order_error (order_error),
+        .port_started       (spine_started),
+        .port_started_slot  (spine_started_slot),
+        .port_result_seen   (spine_result_seen),
+        .port_result_slot   (spine_result_slot),
+        .port_overflow      (spine_overflow),
+        .walker_order_error (spine_order_error),
         .port_enable        (port_enable),
-        .error_clear        (error_clear)
+        .error_clear        (error_clear),
+        .order_error        (host_order_error)
     );
 
     // Top ring segment: port enables in, list order errors out
@@ -897,7 +1071,7 @@ module evt_top (
         .clk            (clk),
         .rst_n          (main_sync_reset_n),
         .config_applied (port_enable),
-        .status         (order_error)
+        .status         (host_order_error)
     );
 
     // Tiles, in ring order after the top segment. Each tile takes the raw

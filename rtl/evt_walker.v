@@ -20,16 +20,16 @@ module evt_walker #(
     output reg  [55:0]  wake_slot,
 
     // List done to the source port
-    output wire         done_valid,
-    output wire [2:0]   done_port,
-    output wire [7:0]   done_tag,
+    output reg          done_valid,
+    output reg  [2:0]   done_port,
+    output reg  [7:0]   done_tag,
 
     // Copy request to the copy bus
-    output wire         copy_request,
+    output reg          copy_request,
     input  wire         copy_grant,
     output reg  [2:0]   copy_port,
     output reg  [8:0]   copy_addr,
-    output wire [127:0] copy_data,
+    output reg  [127:0] copy_data,
 
     // Status
     input  wire         error_clear,
@@ -70,54 +70,42 @@ module evt_walker #(
     wire entry_copy = entry[62];
 
     // Hold back each target whose port an earlier pending target names
-    reg  [4:0] held;
-    reg  [4:0] send;
+    function [4:0] held_targets;
+        input [4:0]  targets;
+        input [63:0] word;
+        integer      i;
+        integer      j;
+        begin
+            held_targets = 5'b0;
+            for (i = 1; i < 5; i = i + 1) begin
+                for (j = 0; j < i; j = j + 1) begin
+                    if (targets[j] && (word[11*j+7 +: 3] == word[11*i+7 +: 3])) begin
+                        held_targets[i] = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    wire [4:0] held = held_targets(pending, entry);
     integer    i;
-    integer    j;
-    integer    q;
-
-    always @* begin
-        held = 5'b0;
-        for (i = 1; i < 5; i = i + 1) begin
-            for (j = 0; j < i; j = j + 1) begin
-                if (pending[j] && (entry[11*j+7 +: 3] == entry[11*i+7 +: 3])) begin
-                    held[i] = 1'b1;
-                end
-            end
-        end
-        send = pending & ~held & {5{entry_valid & ~entry_copy}};
-    end
-
-    // Drive at most one wake a port
-    always @* begin
-        wake_valid = 8'b0;
-        wake_slot = 56'b0;
-        for (q = 0; q < 8; q = q + 1) begin
-            for (i = 0; i < 5; i = i + 1) begin
-                if (send[i] && (entry[11*i+7 +: 3] == q[2:0])) begin
-                    wake_valid[q] = 1'b1;
-                end
-                wake_slot[7*q +: 7] = wake_slot[7*q +: 7] | ({7{send[i] && (entry[11*i+7 +: 3] == q[2:0])}} & entry[11*i +: 7]);
-            end
-        end
-    end
-
     // Offer the lowest pending copy target
     reg  [3:0] copy_pick;
 
     always @* begin
-        copy_pick = 4'b0;
-        copy_port = 3'b0;
-        copy_addr = 9'b0;
         for (i = 0; i < 4; i = i + 1) begin
             copy_pick[i] = pending[i] && !(|(pending[3:0] & ((4'd1 << i) - 4'd1)));
-            copy_port = copy_port | ({3{copy_pick[i]}} & entry[13*i+9 +: 3]);
-            copy_addr = copy_addr | ({9{copy_pick[i]}} & entry[13*i +: 9]);
         end
     end
 
-    assign copy_request = entry_valid & entry_copy & (|pending[3:0]);
-    assign copy_data = stream_data;
+    wire copy_wanted = entry_valid & entry_copy & (|pending[3:0]);
+
+    // Repeat the list word in a register of its own for the copy bus. A copy
+    // is offered two cycles after the list starts at the earliest, when the
+    // repeat already holds the word.
+    always @(posedge clk) begin
+        copy_data <= stream_data;
+    end
 
     wire [3:0] copy_taken = copy_pick & {4{copy_grant}};
 
@@ -131,10 +119,82 @@ module evt_walker #(
     wire read_to_entry = read_valid & entry_free;
     wire stream_read = stream_on & read_to_entry & ~read_last;
 
-    // Send the done with the list's last targets
-    assign done_valid = entry_advance & entry_last;
-    assign done_port = entry_port;
-    assign done_tag = entry_tag;
+    // Work out the entry stage of the next cycle, so that its wakes, done and
+    // copy offer leave from registers. Both candidates, the entry read from
+    // the bank and the entry that stays, are decoded side by side and picked
+    // last, because the bank's word arrives late.
+    function [63:0] wake_decode;
+        input [4:0]  send;
+        input [63:0] word;
+        integer      t;
+        integer      u;
+        begin
+            wake_decode = 64'b0;
+            for (u = 0; u < 8; u = u + 1) begin
+                for (t = 0; t < 5; t = t + 1) begin
+                    if (send[t] && (word[11*t+7 +: 3] == u[2:0])) begin
+                        wake_decode[56+u] = 1'b1;
+                        wake_decode[7*u +: 7] = wake_decode[7*u +: 7] | word[11*t +: 7];
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function [12:0] copy_offer;
+        input [3:0]  targets;
+        input [63:0] word;
+        integer      t;
+        begin
+            copy_offer = 13'b0;
+            for (t = 0; t < 4; t = t + 1) begin
+                if (targets[t] && !(|(targets & ((4'd1 << t) - 4'd1)))) begin
+                    copy_offer = {1'b1, word[13*t+9 +: 3], word[13*t +: 9]};
+                end
+            end
+        end
+    endfunction
+
+    // Candidate read from the bank
+    wire [4:0]  read_pending = read_copy ? {1'b0, read_entry[51], read_entry[38], read_entry[25], read_entry[12]} :
+                                           {read_entry[54], read_entry[43], read_entry[32], read_entry[21], read_entry[10]};
+    wire [4:0]  read_held = held_targets(read_pending, read_entry);
+    wire [63:0] read_wakes = wake_decode(read_pending & ~read_held & {5{~read_copy}}, read_entry);
+    wire        read_finish = read_copy ? ~|read_pending[3:0] : ~|(read_pending & read_held);
+    wire [12:0] read_offer = copy_offer(read_pending[3:0] & {4{read_copy}}, read_entry);
+
+    // Candidate that stays
+    wire        stay = entry_valid & ~entry_advance;
+    wire [4:0]  stay_pending = entry_copy ? {1'b0, pending[3:0] & ~copy_taken} : (pending & held);
+    wire [4:0]  stay_held = held_targets(stay_pending, entry);
+    wire [63:0] stay_wakes = wake_decode(stay_pending & ~stay_held & {5{~entry_copy}}, entry);
+    wire        stay_finish = entry_copy ? ~|stay_pending[3:0] : ~|(stay_pending & stay_held);
+    wire [12:0] stay_offer = copy_offer(stay_pending[3:0] & {4{entry_copy}}, entry);
+
+    wire [4:0]  next_pending = read_to_entry ? read_pending : stay_pending;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wake_valid <= 8'b0;
+            done_valid <= 1'b0;
+            copy_request <= 1'b0;
+        end else if (read_to_entry) begin
+            wake_valid <= read_wakes[63:56];
+            done_valid <= read_last & read_finish;
+            copy_request <= read_offer[12];
+        end else begin
+            wake_valid <= stay_wakes[63:56] & {8{stay}};
+            done_valid <= stay & entry_last & stay_finish;
+            copy_request <= stay & stay_offer[12];
+        end
+    end
+
+    always @(posedge clk) begin
+        wake_slot <= read_to_entry ? read_wakes[55:0] : stay_wakes[55:0];
+        {copy_port, copy_addr} <= read_to_entry ? read_offer[11:0] : stay_offer[11:0];
+        done_port <= read_to_entry ? stream_port : entry_port;
+        done_tag <= read_to_entry ? stream_tag : entry_tag;
+    end
 
     // Accept a list only if the bank is free and the entry stage empties
     // without a copy grant. The list word is held once, so no copy of the
@@ -145,7 +205,7 @@ module evt_walker #(
         if (read_valid) begin
             list_ready = read_last & ~read_copy & entry_clears;
         end else begin
-            list_ready = ~stream_on & ~copy_request;
+            list_ready = ~stream_on & ~copy_wanted;
         end
     end
 
@@ -210,14 +270,8 @@ module evt_walker #(
             end else if (entry_advance) begin
                 entry_valid <= 1'b0;
             end
-            if (read_to_entry && read_copy) begin
-                pending <= {1'b0, read_entry[51], read_entry[38], read_entry[25], read_entry[12]};
-            end else if (read_to_entry) begin
-                pending <= {read_entry[54], read_entry[43], read_entry[32], read_entry[21], read_entry[10]};
-            end else if (entry_valid && entry_copy) begin
-                pending <= {1'b0, pending[3:0] & ~copy_taken};
-            end else if (entry_valid) begin
-                pending <= pending & held;
+            if (read_to_entry || entry_valid) begin
+                pending <= next_pending;
             end
             if (read_to_entry && read_copy && !read_first && wake_seen) begin
                 order_error <= 1'b1;

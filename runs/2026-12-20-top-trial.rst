@@ -214,3 +214,177 @@ not run. The top's scan chains are not stitched, so chains 9 to 11 and the
 port registers of chains 0 to 8 are open. Equivalence of the placed top was
 not checked. The clock hooks (``cts_pre.tcl``, ``cts_post.tcl``) and
 ``layer_rc.tcl`` have not run on this design.
+
+Registered crossings
+--------------------
+
+Runs E to P restructure the top's RTL so that every crossing of the spine is
+registered at both ends, and take the top back through the same synthesis,
+floorplan and placement. Run D's worst paths were round trips: a request went
+from a port to the spine centre and its grant came back to pop the port's
+result buffer in the same cycle, and a single-cycle multiplexer gathered
+every port's read data for the host. The changes below remove each of them.
+
+========================== ===================================================
+Block                      Change
+========================== ===================================================
+Result buffer              The head has a register of its own and up to three
+                           entries wait behind it between two pointers, so
+                           nothing shifts. A list of the port's own row goes
+                           from the head through the router to the walker's
+                           bank address in cycle 1 as before. The router
+                           registers its grant, the port frees the head in the
+                           next cycle, and the router ignores the port in that
+                           cycle.
+Lists of other rows        The port registers the request, a landing in the
+                           spine centre takes it by round robin and registers
+                           the grant, and a slot beside the walker starts it.
+                           The port registers the grant again before it frees
+                           the head. The slot returns its credit to the
+                           landing through a register at each end.
+Memory controller          Requests come from the port's request register.
+                           The grant is registered and the requester is
+                           ignored for two cycles. The word is taken a cycle
+                           after the grant, each bank's read word and write
+                           word are registered beside the bank, and the
+                           comparison takes three cycles.
+Copy bus                   The grant is registered and the requester ignored
+                           in the next cycle. The bus register is duplicated,
+                           one for ports 0 to 3 and one for ports 4 to 7, and
+                           each port registers the copy again before its
+                           write queue. The register counts in the port's
+                           ``work_idle``.
+Walkers                    Wakes, the done message and the copy offer leave
+                           from registers loaded with the next cycle's entry
+                           stage, decoded for the bank's word and for the
+                           entry that stays. The list word is repeated in a
+                           register for the copy bus.
+Host controller            Accesses are registered in the spine and again at
+                           each row. Read data are ORed in a register at each
+                           row, then at each half of the spine, then at the
+                           host. Port events and order errors pass a register
+                           in the spine and two at the host. The settle count
+                           before a start is 11 cycles, and the status word
+                           hides the order errors for five cycles after a
+                           clear, until the clear has returned from the
+                           walkers.
+Scheduler and ports        ``select_enable`` is registered again at the port,
+                           events and host read data leave the port from
+                           registers, every quiet flag is registered on
+                           arrival at the scheduler, and the main reset is
+                           registered again for each row.
+========================== ===================================================
+
+The wake-up loop of the bench is unchanged: 9, 10 and 11 edges for the first
+three list entries, 10 and 11 with A and B in one bank, and a tile latency of
+4. A list in another row's bank takes three cycles more (12 edges for a
+first entry, measured with a private copy of the bench that places port 0's
+list in bank 2), and each walker starts such a list at most every third
+cycle. With the bench as it stands, the sustained workload reads 3.976
+operations a cycle and the power virus 3.511, against 3.978 and 3.544 for the
+RTL before the change. A modeled-memory access takes several cycles more (the
+request register, the registered grants, the word taken after the grant, the
+bank's read register, the three-cycle comparison and the landing), and the
+memory run takes 5,908 cycles against 4,027.
+
+Every quiet flag now reaches the scheduler's decision through three
+registers: at its source, on arrival and after the reduction. Each hand-over
+between covers still sets the new cover at the same edge as, or before, the
+old one clears, so no path lets a cleared cover be followed by a new one, and
+the four-cycle filter stays.
+
+Runs
+~~~~
+
+All runs time the placed top at SS as in run D. Runs I to P override
+``PLACE_DENSITY`` on the command line (``make top-place
+PLACE_DENSITY=0.85``), ``config.mk`` still holds 0.55. The scan ports'
+paths (``scan_in`` to the tiles and ``scan_out`` from them) are bounded by
+the constraints' 40% budgets across the die, as in run D, and are shown
+apart.
+
+=== =========================================== ======== ======== ========== ====== ======
+Run Change                                      WNS (ps) Non-scan TNS (ps)   Ends   Area
+=== =========================================== ======== ======== ========== ====== ======
+D   before the change                           -689.57  -689.57  -1,777,724 10,402 21,851
+E   registered grants, host tree, copy register -528.82  -528.82  -337,577   2,795  23,271
+F   request registers, landings, walker outputs -414.10  -414.10  -86,833    987    25,089
+G   F with each port slice fenced               -1125.11 -1125.11 -2,518,241 11,981 27,759
+H   head register, copy bus halves              -744.10  -744.10  -63,408    474    25,580
+I   H at density 0.70                           -354.71  -354.71  -62,017    708    25,595
+J   H at density 0.85                           -388.86  -335.63  -38,418    561    25,191
+K   select and issue fenced, placement failed   none     none     none       none   none
+L   memory write words per bank, probe stage    -270.07  -270.07  -28,174    385    25,331
+M   memory word after the grant, copy repeat    -336.19  -285.00  -9,267     132    24,912
+N   three-cycle compare, host event stage       -261.58  -206.70  -11,831    328    25,324
+O   N at density 0.95                           -315.94  -315.94  -15,344    289    25,043
+P   landings without their own row's ports      -233.37  -233.37  -4,175     81     25,002
+=== =========================================== ======== ======== ========== ====== ======
+
+Run E's area is the timing report's design area less run D's macros and taps,
+because its placement logs were overwritten. The fences failed again. In G
+each port's cells were held to the slice from the tile's edge to its queue,
+whose free area lies in strips between the banks, and the write data of the
+result buffer ran round the banks (-989.89 ps to a write queue entry). In K
+only the select and issue logic was fenced, and global placement stopped,
+because a fence excludes every other cell:
+
+::
+
+    [ERROR GPL-0301] Utilization 142.840 % exceeds 100% in region top-level.
+
+Worst paths
+~~~~~~~~~~~
+
+Run P fails on 81 endpoints. The worst are the select paths of ports 1 and 7
+into their queues' addresses, then the scan ports:
+
+::
+
+    u_port_1.u_queue.u_macro/raddr_in[4] (fakeregfile_128x64)  832.00 1065.37 -233.37 (VIOLATED)
+    scan_out[0] (output)                  518.40  690.09 -171.69 (VIOLATED)
+    u_port_1.u_issue.queue_slot[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  850.70 1004.14 -153.44 (VIOLATED)
+    u_port_7.u_queue.u_macro/raddr_in[0] (fakeregfile_128x64)  832.00  963.72 -131.72 (VIOLATED)
+
+============================================= ========= =========
+Group                                         WNS (ps)  Endpoints
+============================================= ========= =========
+Port select to queue address and issue        -233.4    37
+Scan ports                                    -171.7    5
+Walkers' list word                            -65.7     28
+Host writes at the rows                       -41.6     3
+Walkers' read pointer and bank                -35.5     4
+Other                                         -25.7     4
+============================================= ========= =========
+
+The remaining failures come from placement, not from a crossing without its
+registers. In run P port 1's select logic lies at 273 to 285 um and its wake
+registers at 204 um, while its queue sits at 471 um: the select is drawn
+towards the spine centre by the wake registers of its four walkers. Its path
+carries about 550 ps of logic to the queue address and 400 ps of wire back up.
+In run N port 1's result head sat beside its tile at (195, 511) um while its
+request register and walker 0's list word lay at (102, 125) and (105, 123).
+Such displacement moves from run to run, and so do the worst groups. A
+density of 0.85 keeps the clusters tighter than 0.55 but leaves the ends of
+the spine half empty (``build/evt_top/run_p/evt_top_3_place.png``).
+
+Size
+~~~~
+
+The top's own logic grew from 97,420 cells and 23,637 registers to 118,724
+cells and 32,251 registers (18,355 um2, 20,706 um2 with scan flops). Each
+port holds 3,131 registers against 2,667, mostly its request register (174),
+its copy register (138) and its read data register (129). The shared logic
+holds 7,203 against 2,301. By the RTL's widths, the host's stages in the
+spine take about 1,800 of them, the landings and slots about 1,300, the
+walkers' output and list word registers about 900 and the memory's bank and
+comparison registers 640.
+
+Not run
+~~~~~~~
+
+Everything listed for run D was not run for these runs either. The fences
+of runs G and K are not in ``macro_place.tcl``. The bench has no list in
+another row's bank, so that path was checked only with the private copy of
+the bench, whose run count check does not hold on either RTL, since its
+cross-port wakes make the number of evaluations depend on timing.

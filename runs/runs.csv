@@ -13,3 +13,15 @@ tile-route-a-grt,evt_tile,global route,7.93,0,10.01,0,not run,4822,2026-12-20-ti
 tile-route-a,evt_tile,sign-off,22.92,0,6.88,0,0,4822,2026-12-20-tile-route.rst
 tile-route-b-grt,evt_tile,global route,17.81,0,15.76,1,not run,4601,2026-12-20-tile-route.rst
 tile-route-b,evt_tile,sign-off,30.88,0,14.71,1,0,4601,2026-12-20-tile-route.rst
+top-trial-e,evt_top,detailed placement,-528.82,-337577.47,35.22,not run,not run,23271,2026-12-20-top-trial.rst
+top-trial-f,evt_top,detailed placement,-414.10,-86832.86,37.12,not run,not run,25089,2026-12-20-top-trial.rst
+top-trial-g,evt_top,detailed placement,-1125.11,-2518241.17,25.85,not run,not run,27759,2026-12-20-top-trial.rst
+top-trial-h,evt_top,detailed placement,-744.10,-63408.32,37.50,not run,not run,25580,2026-12-20-top-trial.rst
+top-trial-i,evt_top,detailed placement,-354.71,-62016.98,29.42,not run,not run,25595,2026-12-20-top-trial.rst
+top-trial-j,evt_top,detailed placement,-388.86,-38418.31,33.39,not run,not run,25191,2026-12-20-top-trial.rst
+top-trial-k,evt_top,global placement failed,not run,not run,not run,not run,not run,not run,2026-12-20-top-trial.rst
+top-trial-l,evt_top,detailed placement,-270.07,-28173.51,32.32,not run,not run,25331,2026-12-20-top-trial.rst
+top-trial-m,evt_top,detailed placement,-336.19,-9266.98,36.00,not run,not run,24912,2026-12-20-top-trial.rst
+top-trial-n,evt_top,detailed placement,-261.58,-11830.99,28.29,not run,not run,25324,2026-12-20-top-trial.rst
+top-trial-o,evt_top,detailed placement,-315.94,-15344.41,34.20,not run,not run,25043,2026-12-20-top-trial.rst
+top-trial-p,evt_top,detailed placement,-233.37,-4174.50,34.77,not run,not run,25002,2026-12-20-top-trial.rst
