@@ -294,7 +294,7 @@ Code Name         Action
 
 Other codes are ignored and respond with nothing, and a read or write of targets 4 to 7 reads zero or
 is dropped. The host port takes one beat every second cycle, and responses leave at the same rate. A
-start command begins the step seven cycles after the last memory or wake command, so that the ports'
+start command begins the step eleven cycles after the last memory or wake command, so that the ports'
 quiet flags already show the wakes.
 
 Status word:
@@ -338,7 +338,8 @@ bit toward its output at every ``ring_clk`` edge, bit 0 leaving first. A cycle w
 and ``ring_shift`` low captures each segment's configuration bits, which then reach its shadow register
 and the main domain through the configuration crossing, and loads its status bits from the last
 captured status. The tile's sticky bits clear only on a main reset. The clear command clears the
-top's own sticky bits in the status word, the walkers' order errors among them. A main reset also clears
+top's own sticky bits in the status word, the walkers' order errors among them. The order error bits
+read 0 for five cycles after a clear, while it reaches the walkers and returns. A main reset also clears
 the done bit and the step counter.
 
 =========== ===== ======= ==================================== ========

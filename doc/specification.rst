@@ -146,7 +146,7 @@ Writes
 ~~~~~~
 
 Each bank has a write queue of four entries, fed by write-backs of changed results and by the copy
-bus. A copy never waits: a write-back enters a queue only while that leaves room for a copy in the
+bus. A copy is registered at its port before it enters the write queue, and never waits: a write-back enters a queue only while that leaves room for a copy in the
 same cycle, so the copy bus is taken at every edge. A write takes a cycle in which its bank has no
 read. When a queue holds three or more entries its
 oldest write goes ahead of issue reads. A read of an address with a write pending takes the newest
@@ -164,6 +164,8 @@ Router and walkers
 
 The router takes a changed result from any port's result buffer, or from the memory controller, to the
 walker of the bank that its pointer selects (bits [9:8]), round robin among requesters at each walker.
+Only the two ports of a walker's own row reach it in the cycle after the result arrives, as the wake-up
+table needs. Every grant is registered, and the port frees its buffer's head in the next cycle.
 A walker takes one list at a time, reads one entry a cycle and carries the result word for its copies.
 
 In each cycle a walker sends each port at most one wake and the whole engine at most one copy (on the
@@ -203,10 +205,11 @@ Quiescence is decided from state that covers every piece of work without a gap:
 Every hand-over sets the next cover at the same edge as, or before, the old cover clears. Ready bits
 count as a cover only in the active region. In the update region they only wait, so the region closes
 when every other cover has cleared. Each port,
-walker and the memory controller reports a quiet flag, registered once, and the tiles' ``upd_idle`` are
-registered once at the port. The scheduler takes the engine as quiet after all flags have been quiet in
-four consecutive cycles, which is longer than the longest path by which a cleared cover can still be
-followed by a new one.
+walker, the router, the copy bus and the memory controller reports a quiet flag, registered at its
+source and again on arrival at the scheduler, and the tiles' ``upd_idle`` are registered at the port and
+again at the scheduler. Every flag therefore passes the same three registers, so the scheduler sees one
+edge's state of every cover at once. It takes the engine as quiet after all flags have been quiet in
+four consecutive cycles.
 
 Host controller
 ~~~~~~~~~~~~~~~
@@ -259,7 +262,9 @@ sensitivity bank k, put copy entries ahead of wake entries, and hold nonblocking
 port per region.
 
 A program that breaks a rule still runs correctly. A and B in one bank costs a cycle per issue. A list
-in another port pair's bank competes with that pair at its walker. A misordered list sets the order
+in another port pair's bank takes three cycles more to start, because it crosses the spine through a
+landing register at the centre and a slot beside its walker, competes with that pair at its walker, and
+each walker starts at most one such list every third cycle. A misordered list sets the order
 error. Destinations crowded into one bank fill its write queue, whose writes then take cycles from
 issue.
 

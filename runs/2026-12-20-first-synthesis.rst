@@ -32,3 +32,7 @@ the write queues (1,088), the result buffer (668), the beat registers (256), the
 walkers, copy bus, memory controller, scheduler and host controller) holds 15,713 cells. The planned size
 of the top's own logic is corrected to about 97,000 cells. No function was cut, and the locked size limit
 of the top, which rests on the estimate of 16,000, stays open in the pending list with this figure.
+
+Registering both ends of every spine crossing (Top placement trial, registered crossings) raised the
+top's own logic to 118,724 cells (32,251 registers): 3,131 registers in each port slice and 7,203 in the
+shared logic.
