@@ -57,7 +57,12 @@ set_output_delay {*}$outside -max 410 $host_outputs
 set_output_delay {*}$outside -min 0 $host_outputs
 
 # Scan ports, in the main clock's domain in both modes
-set scan_budget [expr {0.4 * $clk_period}]
+# The scan ports carry data only while the chains shift at 100 MHz. In the
+# functional mode nothing outside samples or drives them, so they keep a
+# budget of 10% of the period there, which still bounds every path to and
+# from them, and 40% in the shift mode.
+set scan_share [expr {$mode eq "shift" ? 0.4 : 0.1}]
+set scan_budget [expr {$scan_share * $clk_period}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -388,3 +388,94 @@ of runs G and K are not in ``macro_place.tcl``. The bench has no list in
 another row's bank, so that path was checked only with the private copy of
 the bench, whose run count check does not hold on either RTL, since its
 cross-port wakes make the number of evaluations depend on timing.
+
+Placement guidance
+------------------
+
+Runs Q to T keep the RTL of run P and change only the constraints and the
+placement settings. ``config.mk`` now holds ``PLACE_DENSITY = 0.85``, which
+runs I to P gave on the command line.
+
+In the functional mode the scan ports carry no data, since the chains shift
+only in the shift mode at 100 MHz. The constraints now give them 10% of the
+main period in the functional mode (90.9 ps) and keep 40% of the shift
+period (4 ns), so every scan port is still bounded. The synthesis reads the
+constraints, so the netlist was synthesized again (119,312 cells against
+118,724). The early sign-off still holds the functional scan budgets to
+0.3636 ns, and its sdc check fails until those two entries read 0.0909 ns
+(see the end of this section).
+
+Each port's select registers (``u_port_N.u_select``, 339 a port) are held
+by ``port_regions.tcl`` before global placement in a region over the top of
+the port's second bank and queue, 8 um tall and 29.4 um wide, about half
+full. The placer keeps every other cell out of a region whatever its type:
+with the regions of run Q, which held the select and issue registers in
+33.7 x 72.6 um beside each queue, the rest of the design lost 10,000 um2 and
+its utilization rose from 49.5% to 57.4%::
+
+    [INFO GPL-0014] Region name: top-level.
+    [INFO GPL-0019] Utilization:                    57.354 %
+
+Run Q pulled the select paths in (port 1's queue address from -233.37 ps to
+-63.11 ps) but pushed the result buffers and walkers' list words round the
+regions. Run R placed without regions and with timing weights three times
+the default. Run S is the setting in ``config.mk``. Run T is S with twice the
+share of timing-weighted nets.
+
+=== =========================================== ======== ======== ========== ====== ======
+Run Change                                      WNS (ps) Non-scan TNS (ps)   Ends   Area
+=== =========================================== ======== ======== ========== ====== ======
+P   before the change                           -233.37  -233.37  -4,175     81     25,002
+Q   select and issue registers in large regions -411.18  -411.18  -150,735   1,403  26,592
+R   no regions, net weights up to 15            -122.56  -122.56  -4,369     97     25,078
+S   select registers in 8 um strips             -91.01   -91.01   -1,292     81     24,878
+T   S with 20% of nets weighted by timing       -123.91  -123.91  -1,098     74     24,880
+=== =========================================== ======== ======== ========== ====== ======
+
+In run S the select registers of every port lie within 8 um above their
+queue, and the worst queue address misses by 3.93 ps (port 6). The scan ports
+meet. All but one endpoint are within -33.15 ps:
+
+::
+
+    u_router.local_after[11]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  840.85  931.86  -91.01 (VIOLATED)
+    u_port_6.second_data[70]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  841.13  874.28  -33.15 (VIOLATED)
+    u_walker_3.stream_data[112]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  840.92  873.52  -32.60 (VIOLATED)
+
+============================================= ========= =========
+Group                                         WNS (ps)  Endpoints
+============================================= ========= =========
+Walker 3's local grant order                  -91.0     1
+Port 6's copy register                        -33.2     31
+Walker 3's list word                          -32.6     48
+Port 6's queue address                        -3.9      1
+============================================= ========= =========
+
+The local grant order of walker 3 starts at port 7's write queue count at
+(182, 112) um and ends at (118, 144) um, but passes an OR2 at (116, 261)
+that it shares with the 128-bit list word multiplexer of walker 3, which
+lies beside the landings in the spine centre. The detour is about 230 um.
+The same endpoint misses by 123.91 ps in run T and meets in runs P and R,
+so it moves with placement.
+
+The place stage does not notice a changed hook or setting: the runs here
+removed ``3_*`` from the results before ``make top-place``.
+
+The early sign-off on run S's netlist (``make top-early``) passes lock,
+constrained and exceptions and fails sdc on the two functional scan
+entries of the sign-off configuration, which still ask for 0.3636 ns:
+
+::
+
+    fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: [0, 0.0909] ns as written at SS (min at most 0, max at least 0.3636)
+    fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: [0, 0.0909] ns as written at SS (min at most 0, max at least 0.3636)
+
+A copy of the configuration with those two entries at 0.0909 ns, run outside
+the repository on the same netlist, ended SIGNOFF PARTIAL with lock, sdc
+(21 of 21), constrained (19 of 19) and exceptions passing.
+
+Not run
+~~~~~~~
+
+Everything listed for run D. Runs R and T were placed in folders of their
+own with their settings on the command line, and neither setting is kept.

@@ -25,3 +25,7 @@ top-trial-m,evt_top,detailed placement,-336.19,-9266.98,36.00,not run,not run,24
 top-trial-n,evt_top,detailed placement,-261.58,-11830.99,28.29,not run,not run,25324,2026-12-20-top-trial.rst
 top-trial-o,evt_top,detailed placement,-315.94,-15344.41,34.20,not run,not run,25043,2026-12-20-top-trial.rst
 top-trial-p,evt_top,detailed placement,-233.37,-4174.50,34.77,not run,not run,25002,2026-12-20-top-trial.rst
+top-trial-q,evt_top,detailed placement,-411.18,-150734.92,42.95,not run,not run,26592,2026-12-20-top-trial.rst
+top-trial-r,evt_top,detailed placement,-122.56,-4369.15,37.35,not run,not run,25078,2026-12-20-top-trial.rst
+top-trial-s,evt_top,detailed placement,-91.01,-1292.41,35.17,not run,not run,24878,2026-12-20-top-trial.rst
+top-trial-t,evt_top,detailed placement,-123.91,-1097.72,35.38,not run,not run,24880,2026-12-20-top-trial.rst

@@ -36,17 +36,18 @@ name = "fakeregfile_128x64"
 model = ["tests/models/fakeregfile_128x64.v"]
 
 # Port budgets as the constraints derive them: scan ports in the main
-# clock's domain at 40% of its period in each mode, and in the shift mode the
-# same host and ring budgets as in the functional mode
+# clock's domain at 10% of its period in the functional mode and 40% in the
+# shift mode, and in the shift mode the same host and ring budgets as in the
+# functional mode
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.3636]
+input_ns = [0.0, 0.0909]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.3636]
+output_ns = [0.0, 0.0909]
 
 [[timing.port]]
 name = "scan_in*"

@@ -50,7 +50,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.85
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_regions.tcl
 
 # Clock tree: SRAM and tile clock pins are taken off before the tree and
 # hung on it afterwards at their planned early arrival

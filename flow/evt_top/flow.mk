@@ -2,6 +2,7 @@
 
 TOP_ROOT ?= $(CURDIR)
 include $(TOP_ROOT)/tools/tools.mk
+include $(TOP_ROOT)/flow/content.mk
 
 TOP_BUILD ?= $(TOP_ROOT)/build/evt_top
 TOP_VT := L R
@@ -33,8 +34,8 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_SCRIPTS)/config.mk WORK_HOME=$(TOP_ORFS_H
 
 # Synthesize the top with the tiles and SRAMs as black boxes, and count its own cells
 top-synth: $(TOP_NETLIST)
-$(TOP_NETLIST): $(TOP_RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) \
-    $(TOP_SCRIPTS)/cell_count.tcl $(TOP_SCRIPTS)/slice_cells.tcl
+$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) \
+    $(TOP_SCRIPTS)/cell_count.tcl $(TOP_SCRIPTS)/slice_cells.tcl) $(TOP_MACRO_LIBS)
 	@mkdir -p $(TOP_SYNTH_DIR)
 	@printf '%s\n' $(TOP_RTL_FILES) > $(TOP_SYNTH_DIR)/files.f
 	@echo "top: synthesis, tiles and SRAMs from their Liberty"
@@ -51,8 +52,9 @@ $(TOP_NETLIST): $(TOP_RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) \
 # Copy the netlist into the flow, then floorplan and place
 define top_stage
 	@mkdir -p $(TOP_RESULTS)
-	@if [ $(TOP_NETLIST) -nt $(TOP_RESULTS)/1_synth.odb ] || [ $(TOP_SDC) -nt $(TOP_RESULTS)/1_synth.odb ]; then \
-	    echo "top: new netlist or constraints, starting the layout afresh"; rm -f $(TOP_RESULTS)/[1-9]_*; fi
+	@if [ $(TOP_NETLIST) -nt $(TOP_RESULTS)/1_synth.odb ] || \
+	    [ $(call content_stamp,top_layout,$(TOP_SDC) $(wildcard $(TOP_SCRIPTS)/*.tcl) $(TOP_SCRIPTS)/config.mk) -nt $(TOP_RESULTS)/1_synth.odb ]; then \
+	    echo "top: new netlist, constraints or layout settings, starting the layout afresh"; rm -f $(TOP_RESULTS)/[1-9]_*; fi
 	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) $(1)
