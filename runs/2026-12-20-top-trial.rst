@@ -401,9 +401,8 @@ only in the shift mode at 100 MHz. The constraints now give them 10% of the
 main period in the functional mode (90.9 ps) and keep 40% of the shift
 period (4 ns), so every scan port is still bounded. The synthesis reads the
 constraints, so the netlist was synthesized again (119,312 cells against
-118,724). The early sign-off still holds the functional scan budgets to
-0.3636 ns, and its sdc check fails until those two entries read 0.0909 ns
-(see the end of this section).
+118,724). The sign-off configuration states the same functional scan
+budgets (0.0909 ns), and the early sign-off passes sdc with them.
 
 Each port's select registers (``u_port_N.u_select``, 339 a port) are held
 by ``port_regions.tcl`` before global placement in a region over the top of
@@ -458,21 +457,21 @@ lies beside the landings in the spine centre. The detour is about 230 um.
 The same endpoint misses by 123.91 ps in run T and meets in runs P and R,
 so it moves with placement.
 
-The place stage does not notice a changed hook or setting: the runs here
-removed ``3_*`` from the results before ``make top-place``.
+The place stage did not notice a changed hook or setting, so the runs here
+removed ``3_*`` from the results before ``make top-place``. The layout now
+starts afresh when the constraints, hooks or settings change in content.
 
-The early sign-off on run S's netlist (``make top-early``) passes lock,
-constrained and exceptions and fails sdc on the two functional scan
-entries of the sign-off configuration, which still ask for 0.3636 ns:
+The early sign-off on run S's netlist (``make top-early``) first failed sdc
+on the two functional scan entries of the sign-off configuration, which
+still asked for 0.3636 ns:
 
 ::
 
     fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: [0, 0.0909] ns as written at SS (min at most 0, max at least 0.3636)
     fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: [0, 0.0909] ns as written at SS (min at most 0, max at least 0.3636)
 
-A copy of the configuration with those two entries at 0.0909 ns, run outside
-the repository on the same netlist, ended SIGNOFF PARTIAL with lock, sdc
-(21 of 21), constrained (19 of 19) and exceptions passing.
+With those entries at 0.0909 ns it passes lock, sdc (21 of 21), constrained
+(19 of 19) and exceptions.
 
 Not run
 ~~~~~~~
