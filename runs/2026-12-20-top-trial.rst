@@ -478,3 +478,56 @@ Not run
 
 Everything listed for run D. Runs R and T were placed in folders of their
 own with their settings on the command line, and neither setting is kept.
+
+Placed setup repair
+-------------------
+
+Run U keeps the RTL, constraints and placement settings of run S and adds a
+setup repair to the place stage. ``place_repair.tcl`` runs after detailed
+placement (``POST_DETAIL_PLACE_TCL`` in ``config.mk``). It estimates the
+wires of the placement, repairs setup with ideal clocks and a 5 ps margin,
+and legalizes and checks the placement again. Clock tree repairs and the
+last near-miss steps are left out (``-skip_last_gasp``), since no tree exists
+yet, and no register is copied, so the top keeps its registers and its scan
+flops for the equivalence checker. Before the repair the stage reproduced run
+S exactly (-91.01 ps at ``u_router.local_after[11]``). Inside the flow the
+scan enable is not held at 0, so the repair saw 89 failing endpoints rather
+than 81.
+
+The repair removed 9,134 buffers, inserted 7,521, resized 43,226 cells
+(16,276 of them to another threshold voltage), swapped pins on 14 and rebuilt
+287 cones of logic. It then ran a hold pass of its own, although only setup
+was asked for. That pass inserted 13 hold buffers and left its worst end
+(``u_port_4.u_queue.u_macro/wdata_in[53]``) at -13.25 ps as it counts hold. Which
+corner and margin it used was not checked. The hook took 57 s at
+four threads.
+
+=== =========================================== ======== ======== ========== ====== ======
+Run Change                                      WNS (ps) Non-scan TNS (ps)   Ends   Area
+=== =========================================== ======== ======== ========== ====== ======
+S   before the change                           -91.01   -91.01   -1,292     81     24,878
+U   setup repair after detailed placement       0.00     0.00     0          0      24,849
+=== =========================================== ======== ======== ========== ====== ======
+
+The top holds 184,556 instances against 186,332, and the worst hold slack
+at SS is 34.49 ps against 35.17 ps. Every endpoint meets. Run S's worst ends now
+have 152.6 ps (``u_router.local_after[11]``), 214.4 ps
+(``u_port_6.second_data[70]``) and 122.5 ps (``u_walker_3.stream_data[112]``)
+in hand, and the worst meets by 38.86 ps:
+
+::
+
+    u_port_0.u_queue.u_macro/raddr_in[1] (fakeregfile_128x64)  832.00  793.14   38.86 (MET)
+    u_port_5.u_queue.u_macro/raddr_in[2] (fakeregfile_128x64)  832.00  792.37   39.63 (MET)
+    u_port_3.u_select.busy[123]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  838.98  794.26   44.72 (MET)
+
+The floorplan check passes (126 of 126) on the repaired placement, and
+``check_placement`` reports no violations.
+
+Not run
+~~~~~~~
+
+Everything listed for run D. The slack comes from estimated wires and ideal
+clocks, and the clock tree, its repair and routing will take part of it.
+The rebuilt cones and the changed buffers were not checked for equivalence
+against the RTL.

@@ -52,6 +52,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.85
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Clock tree: SRAM and tile clock pins are taken off before the tree and
 # hung on it afterwards at their planned early arrival
