@@ -8,19 +8,22 @@ and test a copy. Ports and registers are in Interfaces and registers.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout. Nothing below is committed.
+Every view is built from a clean checkout. Nothing below is committed.
 
-================================ ===============================================================
-View                             Built at
-================================ ===============================================================
-GDS of each level                ``build/evt_tile/final.gds``, ``build/evt_top/final.gds``
-Netlist of each level            ``build/<level>/final.v``
-Parasitics (SPEF), per corner    ``build/<level>/final_<corner>.spef``
-Constraints                      ``constraints/evt_tile.sdc``, ``constraints/evt_top.sdc``
-Tile LEF and Liberty per corner  ``build/evt_tile/views/``
-Tile pin order                   ``flow/evt_tile/pin_order.tcl``
-IR maps, virus and sustained     ``build/<level>/ir/``
-================================ ===============================================================
+=============================== ==================================== ==================================
+View                            Made by                              Built at
+=============================== ==================================== ==================================
+Tile GDS, netlist and DEF       ``make tile-final``                  ``build/evt_tile/mw32/orfs/``
+Tile LEF, Liberty at SS, TT     ``make tile-views-final``            ``build/evt_tile/views/``
+and FF, and GDS
+Tile pin order                  committed                            ``flow/evt_tile/pin_order.txt``
+Constraints                     committed                            ``constraints/evt_tile.sdc``,
+                                                                     ``constraints/evt_top.sdc``
+Top netlist and placed layout   ``make top-synth top-place``         ``build/evt_top/``
+=============================== ==================================== ==================================
+
+The top's clock tree, routing, GDS and parasitics, and the IR maps of the virus and sustained runs, are
+not built yet.
 
 Clocks and resets
 -----------------
@@ -49,11 +52,13 @@ synchronized request. Shift the status out after an update.
 Scan
 ----
 
-The block has twelve chains, each in one clock domain: chains 0 to 7 run through tile t and the top's
-registers of port t, chain 8 through the ring registers of the top and all tiles, and chains 9 to 11
-through the top's shared logic. The flops have inverting outputs, so each chain inverts the pattern an
-odd or even number of times, as listed in the scan report of each build. Hold ``scan_en`` low in
-functional mode. During shift every SRAM is held idle and the clock gates are open.
+The block has twelve chains, each in one clock domain. Chains 0 to 7 run through tile t and the top's
+registers of port t, chain 8 through the ring registers of the top and of every tile, and chains 9 to 11
+through the top's shared logic. The tiles' chains are stitched by placement, and the scan flops have
+only an inverted output, so a chain inverts or keeps the pattern as its length is odd or even: in the
+routed tile the two ``clk`` chains hold 3,343 and 3,344 flops and the ring chain 16. The top's own
+registers are swapped for scan flops but not stitched yet. Hold ``scan_en`` low in the functional mode.
+During shift every SRAM is held idle and the clock gates are open.
 
 Power
 -----
