@@ -86,3 +86,7 @@ model = ["tests/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tests/models/fakeregfile_128x64.v"]
+
+# The power virus of the engine's bench sets the activity for power and drop
+[power]
+workload = "test=virus"
