@@ -195,3 +195,29 @@ A one-off trace of the final database followed each chain from ``scan_in`` to
 every scan flop once, with no odd inversion in a hop. The chains were not
 flushed in simulation. The tile was not timed flat inside the top, and
 ``MUL_WIDTH`` 16 was not built.
+
+Whole sign-off with the engine's bench
+--------------------------------------
+
+Once the engine's bench passed, the whole sign-off ran again on run B's layout (``signoff run
+signoff/evt_tile.toml``), with the power virus as the workload. It ended SIGNOFF FAIL with 23 checks
+passing, bench, coverage and mutants among them. Three failed and one stayed open:
+
+::
+
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=operations: fails from seed2, seed3, ones: %Error: evt_walker.v:317: Assertion failed
+            in evt_top_tb.dut.u_walker_0: walker 0: host access while a list is walked
+    FAIL  power        4 of 5 items passed
+            fail pending/*: nothing fails under the pending row evt_tile:power: remove the row
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 0.70914 % (at most 0.6), 4.96 mV at u_operand.in_data[29]$_DFF_P_ (58.725, 64.53)
+            fail drop/VSS: 0.627 % (at most 0.6), 4.39 mV at u_operand.in_data[147]$_DFF_P_ (58.104, 37.8)
+    FAIL  record       13 of 14 items passed
+
+The gate-level runs start every register at random, the reset synchronizers of the top among them, so
+the walker's assertion on host access is judged for a cycle or two before the main reset has acted. The
+power check passed at 2.949 mW, so its pending row is removed. The drop exceeds the tile's 0.6% share at
+the east edge, where the M5 straps stop short of the pin band and the operand registers sit. The record
+check fails because this run's bench figures were not written to ``runs/signoff.csv``. Each stands in
+the pending list.

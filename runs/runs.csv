@@ -30,3 +30,4 @@ top-trial-r,evt_top,detailed placement,-122.56,-4369.15,37.35,not run,not run,25
 top-trial-s,evt_top,detailed placement,-91.01,-1292.41,35.17,not run,not run,24878,2026-12-20-top-trial.rst
 top-trial-t,evt_top,detailed placement,-123.91,-1097.72,35.38,not run,not run,24880,2026-12-20-top-trial.rst
 top-trial-u,evt_top,detailed placement,0.00,0.00,34.49,not run,not run,24849,2026-12-20-top-trial.rst
+tile-signoff-c,evt_tile,sign-off,30.88,0,14.71,1,0,4601,2026-12-20-tile-route.rst
