@@ -40,3 +40,13 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# input port to result port, multiplies aside
+[[goal]]
+figure = "bench_tile_cycles_max"
+max = 6
+
+# outline at RTL freeze: 61.02 x 122.04 um, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7450

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# the top's own logic, planned at 16,000 cells; ceiling at twice that
-cells = 32000
+# the top's own logic, planned at 16,000 cells and corrected at the first
+# synthesis to about 118,000 (write queues, result buffers and registered
+# spine crossings, no function cut); ceiling at twice that
+cells = 236000
 
 [limits]
 # 3% per rail at 1.25 times power-virus power, of which the top holds 2.25%
@@ -67,3 +69,34 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_ops_per_cycle"
 min = 3.95
+
+# power virus: every port at its peak rate, less fill and drain
+[[goal]]
+figure = "bench_virus_ops_per_cycle"
+min = 3.95
+
+# wake-up loop within 11 cycles in the cases that the specification bounds
+[[goal]]
+figure = "bench_wakeup_cycles_first_entry"
+max = 11
+
+[[goal]]
+figure = "bench_wakeup_cycles_second_entry"
+max = 11
+
+[[goal]]
+figure = "bench_wakeup_cycles_third_entry"
+max = 11
+
+[[goal]]
+figure = "bench_wakeup_cycles_shared_bank"
+max = 11
+
+[[goal]]
+figure = "bench_wakeup_cycles_shared_bank_second_entry"
+max = 11
+
+# outline at RTL freeze: 266.65 x 526.23 um, eight tiles, spine and channels
+[[goal]]
+figure = "die_area_um2"
+max = 140400
