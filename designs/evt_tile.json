@@ -66,6 +66,9 @@
     "inc": [
       "tb"
     ],
+    "defines": [
+      "BENCH_PORTS_ONLY"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -20,7 +20,10 @@ MUL_WIDTH   Cells    Registers Note
 
 ``MUL_WIDTH`` is 32, the width nearest the plan's 25,000 cells. It is also the only width in the range at
 which the power virus can run every port at its peak rate with two 64-bit multiplies to one shift, since a
-64-bit multiply takes three passes at 32 and ten at 16. Nothing was padded to reach the size.
+64-bit multiply takes three passes at 32 and ten at 16. The bench later measured a stream of 64-bit
+multiplies at 3.389 cycles each (``test=placement``, ``mul64_stream_cycles_per_operation``), so two
+multiplies to one shift cannot hold a port at its peak, and the virus issues them about one to one.
+Nothing was padded to reach the size.
 
 Top
 ---

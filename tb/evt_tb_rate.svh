@@ -81,50 +81,142 @@
     check_state("workload");
   endtask
 
+  // Power virus. Rings that visit every port carry the step. Each ring
+  // operation changes its own word and wakes the ring's next operation, and its
+  // list also wakes nine leaves on other ports. Leaves are multiplies and shifts
+  // whose results never change, so they cost no walker cycle and no bank write,
+  // and a leaf woken again before it issues still ends the step in one state.
+  localparam int VIRUS_RINGS = 16;
+  localparam int VIRUS_RING_LENGTH = 16;
+  localparam int VIRUS_LEAVES = 12;
+  localparam int VIRUS_FAN = 9;
+
   task automatic test_virus();
-    int minus_two [2];
-    int x, slot, bank, address, dst;
+    bit [63:0] words [2];
+    int one [PORTS][2];
+    int minus_two [PORTS][2];
+    int pattern [PORTS][2][2];
+    int product [PORTS][2];
+    int shifted [PORTS][2];
+    int ring_slot [PORTS][$];
+    int leaf_slot [PORTS][VIRUS_LEAVES];
+    int next_leaf [PORTS];
+    int reader_port [2];
+    int reader_slot [2];
+    int ports [$];
+    int slots [$];
+    int port, next_port, index, next_index, bank, address, target, x;
     bit [127:0] perf;
+    longint first, last;
 
-    for (int port = 0; port < PORTS; port++)
-      set_memory(32 + port, random_word(0));
-    set_memory(9'h155, random_word(0));
-
-    for (int port = 0; port < PORTS; port++) begin
-      for (int b = 0; b < 2; b++)
-        minus_two[b] = new_signal(port, b, known_word(-64'sd2));
-
-      // Fourteen groups of one part-select loop and two 64-bit multiply loops. Every list
-      // wakes only its own slot, so each walk takes one walker cycle. The part-select word
-      // flips between 5555 and AAAA patterns, and x * -2 between +2^k and -2^k.
-      for (int t = 0; t < 14; t++) begin
-        bank = t % 2;
-        slot = add_slice_loop(port, bank, known_word(64'h5555_5555_5555_5555), 1, x);
-        wake(port, slot);
-        for (int m = 0; m < 2; m++) begin
-          slot = new_slot(port);
-          x = new_signal(port, m == 0 ? 1 - bank : bank, known_word(m == 0 ? '1 : 64'd1));
-          void'(add_op(port, OP_MUL, 64, x, minus_two[m == 0 ? bank : 1 - bank], 0, x,
-                       wake_one(port / 2, port, slot), 1'b0, 0, slot));
-          wake(port, slot);
-        end
+    // Constant operands in both banks of every port
+    words = '{64'h5555_5555_5555_5555, 64'hAAAA_AAAA_AAAA_AAAA};
+    for (int p = 0; p < PORTS; p++)
+      for (int b = 0; b < 2; b++) begin
+        one[p][b] = new_signal(p, b, known_word(64'd1));
+        minus_two[p][b] = new_signal(p, b, known_word(-64'sd2));
+        for (int k = 0; k < 2; k++)
+          pattern[p][b][k] = new_signal(p, b, known_word(words[k]));
+        product[p][b] = new_signal(p, b, known_word(words[0] * words[1]));
+        shifted[p][b] = new_signal(p, b, known_word(words[b]));
       end
 
-      // One memory read and one memory write a port
-      address = new_signal(port, 1, known_word(64'h155));
-      dst = new_signal(port, 0, random_word(0));
-      slot = add_op(port, OP_MRD, 64, address, 0, 0, dst, empty_list(port / 2));
-      wake(port, slot);
-      address = new_signal(port, 0, known_word(64'(32 + port)));
-      dst = new_signal(port, 0, random_word(0));
-      slot = add_op(port, OP_MWR, 64, address, minus_two[1], 0, dst, empty_list(port / 2));
-      wake(port, slot);
+    // Memory readers in the lowest slots of ports 0 and 7, one for each
+    // modeled-memory bank. Each reads a word equal to its old value.
+    reader_port = '{0, 7};
+    for (int k = 0; k < 2; k++) begin
+      port = reader_port[k];
+      address = k == 0 ? 9'h0AA : 9'h155;
+      set_memory(address, {64'd0, words[k] ^ 64'h0F0F_0000_0000_0000});
+      reader_slot[k] = add_op(port, OP_MRD, 64, new_signal(port, k, known_word(64'(address))),
+                              0, 0, new_signal(port, 1 - k, model.memory[address]),
+                              empty_list(port / 2));
+      wake(port, reader_slot[k]);
     end
 
+    // Ring r's operation j lies on port (r + j) % PORTS. Slots go in order of
+    // j, because a ring that held the lowest slots on every port would win
+    // every tie and the rings would end far apart.
+    for (int r = 0; r < VIRUS_RINGS; r++)
+      for (int j = 0; j < VIRUS_RING_LENGTH; j++)
+        ring_slot[(r + j) % PORTS].push_back(0);
+    for (int j = 0; j < VIRUS_RING_LENGTH; j++)
+      for (int r = 0; r < VIRUS_RINGS; r++) begin
+        port = (r + j) % PORTS;
+        ring_slot[port][(r * VIRUS_RING_LENGTH + j) / PORTS] = new_slot(port);
+      end
+
+    // Leaves, multiplies and shifts in turn, on operands 5555 and AAAA
+    for (int p = 0; p < PORTS; p++) begin
+      next_leaf[p] = 0;
+      for (int i = 0; i < VIRUS_LEAVES; i++) begin
+        bank = (i / 2) % 2;
+        if (i % 2 == 0)
+          leaf_slot[p][i] = add_op(p, OP_MUL, 64, pattern[p][bank][(i / 4) % 2],
+                                   pattern[p][1 - bank][1 - (i / 4) % 2], 0, product[p][bank],
+                                   empty_list(p / 2));
+        else
+          leaf_slot[p][i] = add_op(p, bank ? OP_SHR : OP_SHL, 64, pattern[p][bank][bank],
+                                   one[p][1 - bank], 0, shifted[p][1 - bank], empty_list(p / 2));
+        wake(p, leaf_slot[p][i]);
+      end
+    end
+
+    // Ring operations, shifts at even positions and multiplies at odd ones.
+    // Shifts move 5555 left in even rings and AAAA right in odd rings, so the
+    // word flips between the two patterns, and multiplies take x * -2 from 1,
+    // so its sign flips. Every word changes at exactly 64 laps and each ring
+    // stops at its first unchanged result. The first list entry wakes the next
+    // operation and leaves on ports +2 to +5, the second leaves on ports +1 to
+    // +5. Operations on port 4 reach both reader ports and wake the readers
+    // there in place of leaves.
+    for (int r = 0; r < VIRUS_RINGS; r++)
+      for (int j = 0; j < VIRUS_RING_LENGTH; j++) begin
+        port = (r + j) % PORTS;
+        next_port = (port + 1) % PORTS;
+        index = (r * VIRUS_RING_LENGTH + j) / PORTS;
+        next_index = (r * VIRUS_RING_LENGTH + (j + 1) % VIRUS_RING_LENGTH) / PORTS;
+        bank = (r + j / PORTS) % 2;
+        x = new_signal(port, bank, known_word(j % 2 ? 64'd1 : words[r % 2]));
+        ports.delete();
+        slots.delete();
+        ports.push_back(next_port);
+        slots.push_back(ring_slot[next_port][next_index]);
+        for (int k = 0; k < VIRUS_FAN; k++) begin
+          target = k < 4 ? (port + 2 + k) % PORTS : (port + 1 + (k - 4)) % PORTS;
+          ports.push_back(target);
+          if (port == 4 && target == reader_port[0]) begin
+            slots.push_back(reader_slot[0]);
+          end else if (port == 4 && target == reader_port[1]) begin
+            slots.push_back(reader_slot[1]);
+          end else begin
+            slots.push_back(leaf_slot[target][next_leaf[target]]);
+            next_leaf[target] = (next_leaf[target] + 1) % VIRUS_LEAVES;
+          end
+        end
+        if (j % 2)
+          void'(add_op(port, OP_MUL, 64, x, minus_two[port][1 - bank], 0, x,
+                       wake_list(port / 2, ports, slots), 1'b0, 0, ring_slot[port][index]));
+        else
+          void'(add_op(port, r % 2 ? OP_SHR : OP_SHL, 64, x, one[port][1 - bank], 0, x,
+                       wake_list(port / 2, ports, slots), 1'b0, 0, ring_slot[port][index]));
+        if (j == 0)
+          wake(port, ring_slot[port][index]);
+      end
+
+    // Let the host's settle count run out, so that the step starts two edges
+    // after its start command
     load_program();
+    wait_cycles(16);
+    arm_sram_activity();
     run_step("virus", 40000, perf);
+    first = step_first_edge();
+    last = first + longint'(perf[63:32]);
     $display("FIGURE virus_ops_per_cycle %s", ratio_text(perf[31:0], perf[63:32]));
     $display("FIGURE virus_cycles %0d", perf[63:32]);
+    $display("FIGURE virus_start_ns %.3f", edge_time(first));
+    $display("FIGURE virus_end_ns %.3f", edge_time(last));
+    report_sram_activity("virus", first, last);
     check_state("virus");
   endtask
 

@@ -54,8 +54,15 @@ module evt_top_tb;
   `include "tb/evt_tb_program.svh"
   `include "tb/evt_tb_operations.svh"
   `include "tb/evt_tb_rate.svh"
+  `include "tb/evt_tb_memory_activity.svh"
   `include "tb/evt_tb_region.svh"
   `include "tb/evt_tb_control.svh"
+  `include "tb/evt_tb_remote_list.svh"
+
+  // Checkers inside the engine, left out of runs that see only its ports, such as netlist runs
+  `ifndef BENCH_PORTS_ONLY
+  `include "tb/evt_tb_quiet_window.svh"
+  `endif
 
   // Main clock from +period_ns
   initial begin
@@ -141,7 +148,11 @@ module evt_top_tb;
       "memory":        test_memory();
       "latency":       test_latency();
       "hazards":       test_hazards();
-      "placement":     test_placement();
+      "placement": begin
+        test_placement();
+        test_remote_list();
+      end
+      "remote_list":   test_remote_list();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
