@@ -89,12 +89,14 @@ if {$tile_mode eq "flow"} {
 }
 
 # Resets are asynchronous and enter only the reset synchronizers. Each gets a
-# zero input delay on its own clock so that check_setup sees the first stage
-# constrained, while the bound of one main period and the skipped hold treat it
-# as asynchronous, since that stage may go metastable.
-set_input_delay {*}$main_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# zero input delay on its own clock, naming no register, so that check_setup
+# sees the first stage constrained while the bound counts the wire alone. The
+# tile's share of the one-period reset bound is 150 ps from the pin to the
+# first stage, the top's wire taking the other 759 ps. The hold check is
+# skipped, since that stage may go metastable.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+set_max_delay 150 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The ring and main domains are asynchronous and meet only in handshake-qualified

@@ -90,17 +90,36 @@ set_output_delay {*}$outside -max 2500 [get_ports ring_out]
 set_output_delay {*}$outside -min 0 [get_ports ring_out]
 
 # Resets
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
-set tile_resets [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == evt_tile"] -filter "name == rst_n || name == ring_rst_n"]
-
 # Both resets are asynchronous inputs, synchronized by two flops in their own
-# domain at the top and inside each tile. Their wires are bounded to one main
-# clock period in place of a port budget, and have no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_max_delay 909 -ignore_clock_latency -to $tile_resets
+# domain at the top and inside each tile. Their wire from the port to the
+# first stage of every synchronizer is bounded to one main clock period, in
+# place of a port budget and without a hold check. The input delay names no
+# register, so the bound counts the wire alone, and the top takes 759 ps of
+# it up to the tile pins, leaving 150 ps to the tile's own constraints.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+set reset_bound 909
+set tile_reset_share 150
+set tile_cells [get_cells -hierarchical -filter "ref_name == evt_tile"]
+set tile_resets [get_pins -of_objects $tile_cells -filter "name == rst_n || name == ring_rst_n"]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay [expr {$reset_bound - $tile_reset_share}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $tile_resets
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -to $tile_resets
+
+# Disable the tile view's setup arcs on its reset pins, which fold the tile's
+# clock insertion into the pin, so that the bound above ends at the pin and
+# judges the top's wire alone. The tile's constraints judge the rest.
+set hard_tiles {}
+foreach tile $tile_cells {
+  if {![get_property $tile is_hierarchical]} {
+    lappend hard_tiles $tile
+  }
+}
+if {[llength $hard_tiles]} {
+  set_disable_timing -from clk -to rst_n $hard_tiles
+  set_disable_timing -from ring_clk -to ring_rst_n $hard_tiles
+}
 
 # Clock domain crossings
 # The main and ring clocks are asynchronous. Configuration and status cross in
