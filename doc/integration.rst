@@ -1,71 +1,282 @@
 Integration notes
 =================
 
-Jarvis-EVT is placed 48 times on the die under the flip-chip bump array. Each copy is one ``evt_top``
-with its eight ``evt_tile`` partitions inside. This guide lists what you need to place, connect, time
-and test a copy. Ports and registers are in Interfaces and registers.
+Each Jarvis-EVT engine is one hardened ``evt_top``: its own logic, 30 SRAMs and eight copies of the
+hardened ``evt_tile``. You place 48 copies on the die under the flip-chip bump array, feed each from
+the bumps above it and connect its host port, configuration ring, clocks, resets and scan chains.
+Ports and registers are described in Interfaces and registers.
 
-Hand-off views
---------------
+Every figure below names the run that measured it, and the runs are recorded in ``runs/``.
+tile-route-c and top-route-d are the latest recorded runs of the tile and the top, and "drop maps" is
+the record of the static drop maps of both levels, made on those two layouts. A figure from an
+earlier run is marked as older, and will be replaced once the run that it stands for is repeated.
 
-Every view is built from a clean checkout. Nothing below is committed.
+Outline and pins
+----------------
 
-=============================== ==================================== ==================================
-View                            Made by                              Built at
-=============================== ==================================== ==================================
-Tile GDS, netlist and DEF       ``make tile-final``                  ``build/evt_tile/mw32/orfs/``
-Tile LEF, Liberty at SS, TT     ``make tile-views-final``            ``build/evt_tile/views/``
-and FF, and GDS
-Tile pin order                  committed                            ``flow/evt_tile/pin_order.txt``
-Constraints                     committed                            ``constraints/evt_tile.sdc``,
-                                                                     ``constraints/evt_top.sdc``
-Top netlist and placed layout   ``make top-synth top-place``         ``build/evt_top/``
-=============================== ==================================== ==================================
+============ ================ =========== ======================== ================ ============
+Level        Outline (um)     Signal pins Signal pin edge, layer   Supply pins      Run
+============ ================ =========== ======================== ================ ============
+``evt_top``  266.65 x 526.23  293         south edge, M5           VDD, VSS on M9   top-route-d
+``evt_tile`` 61.02 x 122.04   490         east edge, M4            VDD, VSS on M6   tile-route-c
+============ ================ =========== ======================== ================ ============
 
-The top's clock tree, routing, GDS and parasitics, and the IR maps of the virus and sustained runs, are
-not built yet.
+The top's pins lie under its spine, between the two columns of tiles, in three groups. Positions are
+the pin centres in the top's abstract of top-route-d, from its south-west corner.
 
-Clocks and resets
------------------
+======= ================ ==========================================================================
+Group   x (um)           Ports
+======= ================ ==========================================================================
+West    97.1 to 110.7    ``scan_en``, ``scan_in``, ``host_in_valid``, ``host_in_ready``,
+                         ``host_in_data``
+Middle  128.4 to 129.0   ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
+                         ``ring_shift``, ``ring_update``, ``ring_out``
+East    160.9 to 174.4   ``host_out_valid``, ``host_out_ready``, ``host_out_data``, ``scan_out``
+======= ================ ==========================================================================
 
-Drive ``clk`` at 1.1 GHz and ``ring_clk`` at 200 MHz from unrelated sources. In scan shift mode drive the
-shift clock at 100 MHz on both. Each reset is synchronized inside the block in its own domain, so you
-can assert ``rst_n`` and ``ring_rst_n`` at any time and release them at any time. A reset takes two
-cycles of its clock to act and two to release. ``host_in_ready`` stays low until the main reset has been
-released.
+Inside the top, the tiles stand in four rows. Tiles 0, 2, 4 and 6 are placed R0 and tiles 1, 3, 5 and 7
+MY, so that both columns face the spine with their pins in the order of the tile pin table (see
+Hand-off views), which each port slice copies.
 
-Host port
----------
+Keep-outs and routing layers
+----------------------------
 
-The host port is a 128-bit valid/ready pair in each direction on ``clk``. Its input and output delays are
-410 ps against the mean clock arrival at the block's port registers, because the neighbour that drives
-it sits mid-die. Every output comes from a register and every input goes to a register.
+The top's signals use M1 to M7. M8 and M9 carry power only, and the M9 straps are the supply pins that
+the bumps land on. The top's abstract obstructs M1 to M9 over its whole outline, so no layer is left
+to the die over a copy and die-level wires must run around it. The core lies 2.7 um inside the outline
+on every side. The tile's abstract obstructs M1 to M6, and its M5 supply straps stop 3 um short of its
+pin edge, which keeps the tracks beside the pins free.
 
-Configuration ring
-------------------
+Bumps and supply
+----------------
 
-The ring runs on ``ring_clk`` with 2.5 ns of input and output delay, and is 36 bits long. Chain the
-engines' rings in any order. Shift a whole configuration in, then assert ``ring_update`` for one cycle
-with ``ring_shift`` low. The new configuration reaches the main domain within four main cycles of the
-synchronized request. Shift the status out after an update.
+Supply reaches a copy only through the bumps. The drop figures of this section assume this array:
+
+============ ==========================================================================================
+Item         Value
+============ ==========================================================================================
+Pitch        50 um in both directions
+Pattern      VDD where column plus row is even and VSS where it is odd, counted from the south-west
+             bump, which makes a checkerboard
+Pad          16 um
+Landing      each bump on an M9 strap of its own net, fed at five points 3 um apart along the strap
+M9 straps    1.6 um wide, in pairs of VSS and VDD every 12.5 um, with a pair centred under each bump
+             column
+============ ==========================================================================================
+
+**Bump offset:** the drop figures assume the south-west bump centre at x = 25.0 um and y = 25.0 um from
+the block's south-west corner, which puts 5 columns and 10 rows of bumps on a copy, 25 of each net.
+
+The static drop limit is 3% per rail at 1.25 times power-virus power. The drops of the two levels add,
+so the limit is shared: 2.25% from the bumps to the tiles' pins and the top's cells, and 0.75% inside
+a tile. Drop scales with current, so at 1.0 times the shares are 1.8% and 0.6%. The drop maps take
+each run's power over its active step, at TT and 0.70 V.
+
+======= ====== ============ ==================== ==================== ===============================
+Level   Share  Power, virus Virus, 1.25x         Sustained, 1.25x     Run
+======= ====== ============ ==================== ==================== ===============================
+Top     2.25%  225.9 mW     VDD 2.341% (misses), VDD 2.216%,          top-route-d, drop maps
+                            VSS 2.095%           VSS 1.978%
+Tile    0.75%  6.823 mW     VDD 0.435%,          VDD 0.472%,          tile-route-c, drop maps
+                            VSS 0.424%           VSS 0.420%
+======= ====== ============ ==================== ==================== ===============================
+
+The sustained run takes 191.7 mW at the top and 3.507 mW in a tile. The top's VDD misses its share
+at the north edge above port 0's queue, beyond the last bump row, and the miss stands in the pending
+list. Sign-off's own drop check reads 1.60% VDD and 1.51% VSS on top-route-d at 1.0 times, because it
+counts power over the whole bench run, and it ran before the SRAMs' added 16.4 mW entered its
+configuration.
+
+Clocks
+------
+
+Drive ``clk`` at 1.1 GHz (909 ps) and ``ring_clk`` at 200 MHz from unrelated sources. In the shift mode
+drive the 100 MHz shift clock on both. Each port budget counts from the mean clock arrival over the
+copy's registers on that clock, so your clock tree must reach each copy's ``clk`` pin early by that
+insertion, to put neighbouring copies' port registers on one edge.
+
+============================================ ====================== ==================================
+Insertion delay of ``clk`` at SS             Figure                 Run
+============================================ ====================== ==================================
+Top, mean over all its registers             520.8 ps               top-route-d, sign-off, with the
+                                                                    port's BUFx4 driver
+Top, mean over its 259 port registers        567.7 ps (552.9 to     top-route-d, tree builder's
+                                             588.7)                 report before routing
+Tile, mean over its registers                234.1 ps               tile-route-c, from its ``clk`` pin
+============================================ ====================== ==================================
+
+The tile's insertion is 126.7 ps at FF (tile-route-c) and 166.4 ps at TT (tile-route-b, older). The
+top's insertion at TT and FF is not recorded. The timing views carry it at every corner as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, and ``make views`` prints each
+corner's mean in ``build/views/evt_top/liberty_CORNER.log``.
+
+Inside the top, the SRAM and tile clock pins are clocked ahead of the registers that drive them. The
+built advance misses the plan, and the miss stands in the pending list. Sign-off timing meets at every
+corner with the clocks as built.
+
+============== ==================================== ======================================
+Clock pins     Planned advance                      Built, top-route-d
+============== ==================================== ======================================
+30 SRAMs       55 ps at SS, 25 to 30 ps at FF       -14.8 to +40 ps at SS
+Tiles 2 to 7   234.1 ps, the tile's SS insertion    within 40 ps of the plan
+Tiles 0 and 1  234.1 ps                             116.6 and 117.1 ps
+============== ==================================== ======================================
+
+===== ================================================= ===================== ========================
+Level Port registers                                    Spread from the mean  Run
+===== ================================================= ===================== ========================
+Top   all                                               within 18.4 ps        top-route-d, sign-off
+Top   those on one SRAM's port, against a bound of 20   up to 76.3 ps         top-route-d, own check
+Tile  all                                               within 18.8 ps        tile-route-b, older
+===== ================================================= ===================== ========================
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for
+``ring_clk``. Each is synchronized by two flops in its own domain at the top and again inside each
+tile, and every flop resets synchronously, so the clock must run while a reset is held. You can assert
+and release either reset at any time. A reset acts two cycles of its clock after it is asserted and
+ends two cycles after it is released.
+
+============== ========================================================= ==============================
+Reset alone    Clears                                                    Keeps
+============== ========================================================= ==============================
+``rst_n``      the ready, busy and update counts, buffers, write         every SRAM's contents and the
+               queues, walkers, the memory controller, the scheduler     ring's registers
+               and the tiles' main-domain state. The applied
+               configuration returns to its defaults and is loaded
+               again from the ring's shadows if they hold one.
+``ring_rst_n`` the ring's shift registers, and it lowers the transfer    the shadows and the main
+               request                                                   domain's applied configuration
+============== ========================================================= ==============================
+
+No port accepts a transfer while the logic behind it is in reset: ``host_in_ready`` and each tile's
+``op_ready`` stay low while ``rst_n`` is held.
+
+The wire from each reset port to the first stage of every synchronizer is bounded to one main clock
+period, 909 ps, with no hold check. The top's wire up to the tile pins takes ``[top share]`` ps of the
+bound, and the tile's wire from its pin to its synchronizers ``[tile share]`` ps. In top-route-d both
+levels applied the whole 909 ps to their own part, and flat timing found ``rst_n`` reaching the first
+stage inside tiles 0 to 3 and 5 up to 219.5 ps past the bound.
+
+Port budgets
+------------
+
+Budgets are input and output delays outside the copy, against the mean clock arrival over its
+registers on their clock, with 27 ps of setup and 8 ps of hold uncertainty on top. Every host output
+comes from a register and every host input goes to one.
+
+==================== ============ ============================ =========================================
+Ports                Clock        Outside, max and min         Covers
+==================== ============ ============================ =========================================
+Host                 ``clk``      410 ps and 0                 ``host_in_valid``, ``host_in_data``,
+                                                               ``host_out_ready`` in, ``host_in_ready``,
+                                                               ``host_out_valid``, ``host_out_data`` out
+Ring                 ``ring_clk`` 2.5 ns and 0                 ``ring_in``, ``ring_shift``,
+                                                               ``ring_update`` in, ``ring_out`` out
+Scan, func           ``clk``      90.9 ps and 0 (10%)          ``scan_en``, ``scan_in``, ``scan_out``
+                                                               except chain 8
+Scan, shift          ``clk``      4.0 ns and 0 (40%)           the same
+Chain 8, func        ``ring_clk`` 500 ps and 0 (10%)           ``scan_in[8]``, ``scan_out[8]``
+Chain 8, shift       ``ring_clk`` 4.0 ns and 0 (40%)           the same
+Resets               none         909 ps to the synchronizers  ``rst_n``, ``ring_rst_n``
+==================== ============ ============================ =========================================
+
+The neighbour on the host port sits mid-die. With its own port registers clocked on the same edge as
+this copy's, it must meet these rules:
+
+- toward ``host_in_*`` and ``host_out_ready``, its clock-to-output and wire take at most 410 ps, and
+  nothing changes before the edge,
+- from ``host_in_ready`` and ``host_out_*``, its wire and setup take at most 410 ps, and its hold
+  after the edge, less its shortest wire, is not above zero.
+
+The neighbours on the ring meet the same rules with 2.5 ns on ``ring_clk``.
 
 Scan
 ----
 
-The block has twelve chains, each in one clock domain. Chains 0 to 7 run through tile t and the top's
-registers of port t, chain 8 through the ring registers of every tile and then of the top, and chains 9
-to 11 through the top's shared logic. Every chain is stitched by placement behind the clock tree, and
-the scan flops have only an inverted output, so a chain inverts or keeps the pattern as its length is
-odd or even. In the routed tile the two ``clk`` chains hold 3,343 and 3,344 flops and the ring chain 16.
-The top adds 3,131 flops to each of chains 0 to 7, 41 to chain 8, and 2,388, 2,387 and 2,387 to chains 9
-to 11. Chain 8 is timed against ``ring_clk``, every other chain against ``clk``. Hold ``scan_en`` low in
-the functional mode.
-During shift every SRAM is held idle and the clock gates are open.
+The block has twelve chains, each in one clock domain, stitched by placement. Set ``scan_en`` high and
+drive the 100 MHz shift clock on ``clk`` and ``ring_clk``. Every SRAM is held idle and the clock gates
+are open while ``scan_en`` is high. Hold ``scan_en`` low in the functional mode.
 
-Power
------
+======== ============ ======== =========================================================================
+Chain    Shift clock  Length   Flops, in order from ``scan_in``
+======== ============ ======== =========================================================================
+0 to 7   ``clk``      9,818    tile t's two ``clk`` chains (3,343 and 3,344), then port t's registers
+                               (3,131)
+8        ``ring_clk`` 169      the ring chains of tiles 0 to 7 (16 each) in ring order, then the top's
+                               ring registers (41)
+9        ``clk``      2,388    the top's shared logic
+10, 11   ``clk``      2,387    the top's shared logic
+======== ============ ======== =========================================================================
 
-Supply comes only from the bumps, on a 50 um pitch, VDD and VSS alternating on M9. The block's own grid
-uses M9 and M8 for power only and shares M7 with signals. The static drop limit of 3% per rail at 1.25
-times power-virus power is shared: 2.25% from the bumps to the tiles' pins and the top's cells, 0.75%
-inside a tile. At the workload's own power these are 1.8% and 0.6%.
+The lengths are those of top-route-d, 85,875 flops in all, which the shift simulation of the final
+top traced. The tile's part of them comes from tile-route-b, an older run, whose chains tile-route-c
+kept.
+The longest chain sets the load time: 9,818 shifts at 10 ns take 98.2 us a pattern. The scan flops
+have only an inverted output, so a chain of odd length (8, 10 and 11) returns its pattern inverted.
+Chain 8 is the ring chain, timed against ``ring_clk``.
+
+SRAM views and estimates
+------------------------
+
+The kit's SRAMs (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_128x64``) have one typical
+Liberty view, which is read at every corner: 218 ps access, 50 ps setup and 50 ps hold. The
+constraints derate their delays by 10%, so the design assumes 240 ps. The figures that rest on these
+views are therefore estimates. They are the top's setup and hold slacks (+6.8 ps at SS and +11.3 ps at
+FF in top-route-d), the SRAM clock advance, the top's timing views at every corner, and the power and
+drop figures, in which each 256x128 SRAM counts at its 4 mW estimate. The kit gives these SRAMs no
+layout either, so they are empty cells in the top's GDS, and the die's own SRAM layout must replace
+them.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels from their final routed databases into
+``build/views/evt_tile/`` and ``build/views/evt_top/``, which are never committed. Run it after ``make
+tile-final tile-views-final top-final``. The LEF, Liberty and SDC views are written in tool sessions
+of their own, one corner or mode a session. The target lists every file with its size. It fails when
+a view is missing or empty, and when the top's GDS holds another tile than the tile's final layout.
+
+========= =============================== ==============================================================
+View      Files                           How to read it
+========= =============================== ==============================================================
+GDS       ``LEVEL.gds``                   The flow's final layout. The top's holds the eight tiles,
+                                          merged from the tile's own GDS.
+LEF       ``LEVEL.lef``                   Read it after the kit's technology LEF. It has the signal and
+                                          supply pins and one obstruction over the outline on each
+                                          layer in use.
+Liberty   ``LEVEL_SS.lib``,               Read it after the kit's cell Liberty of the same corner. It
+          ``LEVEL_TT.lib``,               is written on the extracted wires from the functional
+          ``LEVEL_FF.lib``                constraints without a port driver, the top's on the tile's
+                                          view of the same corner.
+Netlist   ``LEVEL.v``, ``LEVEL_power.v``  The final routed netlist without physical cells, and one with
+                                          VDD and VSS pins that keeps the taps, fill and decaps.
+SPEF      ``LEVEL_SS.spef``,              The final extraction. The kit has one extraction corner, so
+          ``LEVEL_TT.spef``,              the three files hold the same parasitics.
+          ``LEVEL_FF.spef``
+SDC       ``LEVEL_func.sdc``,             Each mode as sign-off reads it, at SS with the tree built,
+          ``LEVEL_shift.sdc``             times in ps. The port delays take a register near the mean
+                                          clock arrival as reference pin, so read it with the same
+                                          level's netlist and SPEF, never with its Liberty alone.
+========= =============================== ==============================================================
+
+LEVEL is ``evt_tile`` or ``evt_top``.
+
+The tile pin table, ``flow/views/evt_tile_pins.csv``, is committed. It lists every signal pin of the
+tile once, in order along its edge from north to south, which is the port slice's order, with its
+direction, side, layer and the centre of its shape in um. ``make tile-pin-table`` writes it from the
+final tile's LEF. ``make views`` fails when the table and that LEF disagree, and the tile's floorplan
+check in CI compares the table with the LEF of the placed tile row by row and fails on any difference.
+
+=========== ================ ==============================================================================
+Rows        y (um)           Pins along the tile's east edge, north to south
+=========== ================ ==============================================================================
+0 to 191    120.83 to 74.12  ``op_data`` and ``res_data`` of word bits 63 to 32, six pins a bit
+192 to 238  73.88 to 62.60   ``op_valid``, ``op_ctl``, ``op_ready``
+239         62.36            ``clk``
+240 to 283  62.12 to 51.61   ``res_valid``, ``res_ctl``, ``res_credit``, ``upd_open``, ``upd_idle``
+284 to 475  51.37 to 4.62    ``op_data`` and ``res_data`` of word bits 31 to 0
+476 to 489  4.38 to 1.21     ring, resets and scan
+=========== ================ ==============================================================================

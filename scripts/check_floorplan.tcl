@@ -129,6 +129,61 @@ if {$found ne $order} {
     pass "[llength $found] pins on the east edge in the order of [file tail $::env(CHECK_PIN_ORDER)]"
 }
 
+# Pin table of the hand-off against the tile's LEF, row by row
+puts "check_floorplan: pin table"
+set table_rows {}
+set lef_rows {}
+if {![info exists ::env(CHECK_PIN_TABLE)] || ![file readable $::env(CHECK_PIN_TABLE)]} {
+    fail "no readable pin table (CHECK_PIN_TABLE)"
+} elseif {![info exists ::env(CHECK_LEF)] || ![file readable $::env(CHECK_LEF)]} {
+    fail "no readable tile LEF (CHECK_LEF)"
+} else {
+    set table_file [open $::env(CHECK_PIN_TABLE)]
+    set table_rows [lrange [split [string trim [read $table_file]] "\n"] 1 end]
+    close $table_file
+
+    read_lef $::env(CHECK_LEF)
+    set macro [$block getName]
+    set master [[ord::get_db] findMaster $macro]
+    if {$master eq "NULL"} {
+        fail "no macro $macro in $::env(CHECK_LEF)"
+    } else {
+        set pins {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend pins [list [$mterm getName] [string tolower [$mterm getIoType]] \
+                        [expr {[$box xMax] == [$master getWidth] ? "E" : "off the east edge"}] \
+                        [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                }
+            }
+        }
+        set index 0
+        foreach pin [lsort -real -decreasing -index 5 $pins] {
+            lassign $pin name direction side layer x y
+            lappend lef_rows [format "%d,%s,%s,%s,%s,%.4f,%.4f" $index $name $direction $side $layer $x $y]
+            incr index
+        }
+    }
+}
+if {[llength $lef_rows]} {
+    set differences 0
+    foreach expected $table_rows actual $lef_rows {
+        if {$expected eq $actual} continue
+        incr differences
+        if {$differences <= 5} {
+            fail "pin table row \"$expected\" disagrees with the LEF's \"$actual\""
+        }
+    }
+    if {$differences} {
+        fail "$differences of [llength $lef_rows] LEF pins disagree with [file tail $::env(CHECK_PIN_TABLE)]"
+    } else {
+        pass "[llength $lef_rows] pins of [file tail $::env(CHECK_LEF)] as [file tail $::env(CHECK_PIN_TABLE)] lists them"
+    }
+}
+
 # Keep-outs: no M5 strap in the pin band, M6 cut back to it, the west fence
 puts "check_floorplan: keep-outs"
 set band_x [expr {[$core xMax] - round([setting TILE_PIN_BAND] * $dbu)}]

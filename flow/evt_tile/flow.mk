@@ -146,24 +146,46 @@ tile-equiv: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	$(call equiv_run,$(TILE_EQUIV),job.yaml) > $(TILE_EQUIV)/run.log 2>&1 || { tail -20 $(TILE_EQUIV)/run.log; exit 1; }
 	@tail -3 $(TILE_EQUIV)/run.log
 
-# Hold the placed tile to the floorplan and scan targets
+# Hold the placed tile to the floorplan and scan targets, and its LEF to the
+# hand-off's pin table
 TILE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VT="$(TILE_VT)" CHECK_CONFIG=$(TILE_ROOT)/flow/evt_tile/config.mk \
-    CHECK_PIN_ORDER=$(TILE_ROOT)/flow/evt_tile/pin_order.txt $(PNR_BATCH) $(TILE_ROOT)/scripts/check_floorplan.tcl
+    CHECK_PIN_ORDER=$(TILE_ROOT)/flow/evt_tile/pin_order.txt CHECK_PIN_TABLE=$(TILE_ROOT)/flow/views/evt_tile_pins.csv \
+    $(PNR_BATCH) $(TILE_ROOT)/scripts/check_floorplan.tcl
+TILE_CHECK_LEF := $(TILE_BUILD)/check/evt_tile.lef
+define tile_check_abstract
+	@mkdir -p $(dir $(TILE_CHECK_LEF))
+	VIEW_ODB=$(TILE_RESULTS)/$(TILE_STAGE).odb VIEW_LEF=$(TILE_CHECK_LEF) $(PNR_BATCH) $(TILE_ROOT)/flow/views/abstract.tcl \
+	    > $(TILE_BUILD)/check/abstract.log 2>&1 || { tail -20 $(TILE_BUILD)/check/abstract.log; exit 1; }
+endef
 tile-check-floorplan:
-	CHECK_DEF=$(TILE_RESULTS)/$(TILE_STAGE).def $(TILE_CHECK) > $(TILE_BUILD)/check_floorplan.log 2>&1; \
+	$(tile_check_abstract)
+	CHECK_DEF=$(TILE_RESULTS)/$(TILE_STAGE).def CHECK_LEF=$(TILE_CHECK_LEF) $(TILE_CHECK) > $(TILE_BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(TILE_BUILD)/check_floorplan.log; exit $$status
 
-# The check must fail on a placed tile with one pin moved
+# The check must fail on a placed tile with one pin moved off the edge, and
+# on one whose LEF moves a pin along the edge that the pin table does not
 TILE_CASE := $(TILE_BUILD)/cases/floorplan_pin_moved
+TILE_TABLE_CASE := $(TILE_BUILD)/cases/pin_table_stale
 tile-check-floorplan-fails:
-	@mkdir -p $(TILE_CASE)
+	@mkdir -p $(TILE_CASE) $(TILE_TABLE_CASE)
+	$(tile_check_abstract)
 	PLATFORM_DIR=$(PLATFORM_DIR) TILE_VT="$(TILE_VT)" CASE_INPUT=$(TILE_RESULTS)/$(TILE_STAGE).def CASE_OUTPUT=$(TILE_CASE)/3_place.def \
 	    $(PNR_BATCH) $(TILE_ROOT)/tests/cases/floorplan_pin_moved/edit.tcl > $(TILE_CASE)/edit.log 2>&1 \
 	    || { tail -20 $(TILE_CASE)/edit.log; exit 1; }
-	@if CHECK_DEF=$(TILE_CASE)/3_place.def $(TILE_CHECK) > $(TILE_CASE)/check.log 2>&1; then \
+	@if CHECK_DEF=$(TILE_CASE)/3_place.def CHECK_LEF=$(TILE_CHECK_LEF) $(TILE_CHECK) > $(TILE_CASE)/check.log 2>&1; then \
 	    echo "tile: check_floorplan passed a tile with a moved pin"; exit 1; fi
 	@grep -E "^FAIL" $(TILE_CASE)/check.log
 	@echo "tile: check_floorplan fails on the moved pin, as expected"
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_VT="$(TILE_VT)" CASE_INPUT=$(TILE_RESULTS)/$(TILE_STAGE).def \
+	    CASE_OUTPUT=$(TILE_TABLE_CASE)/3_place.def CASE_LEF=$(TILE_TABLE_CASE)/evt_tile.lef \
+	    $(PNR_BATCH) $(TILE_ROOT)/tests/cases/pin_table_stale/edit.tcl > $(TILE_TABLE_CASE)/edit.log 2>&1 \
+	    || { tail -20 $(TILE_TABLE_CASE)/edit.log; exit 1; }
+	@if CHECK_DEF=$(TILE_TABLE_CASE)/3_place.def CHECK_LEF=$(TILE_TABLE_CASE)/evt_tile.lef $(TILE_CHECK) \
+	    > $(TILE_TABLE_CASE)/check.log 2>&1; then echo "tile: check_floorplan passed a LEF that the pin table does not match"; exit 1; fi
+	@grep -E "^FAIL" $(TILE_TABLE_CASE)/check.log
+	@grep -q "disagrees with the LEF" $(TILE_TABLE_CASE)/check.log \
+	    || { echo "tile: check_floorplan failed the stale pin table for another reason"; exit 1; }
+	@echo "tile: check_floorplan fails on the pin table that the LEF no longer matches, as expected"
 
 # Abstract and timing views of the placed tile, one session a corner
 TILE_VIEWS := $(TILE_ROOT)/build/evt_tile/views
