@@ -60,12 +60,15 @@ Pattern      VDD where column plus row is even and VSS where it is odd, counted 
              bump, which makes a checkerboard
 Pad          16 um
 Landing      each bump on an M9 strap of its own net, fed at five points 3 um apart along the strap
-M9 straps    1.6 um wide, in pairs of VSS and VDD every 12.5 um, with a pair centred under each bump
-             column
+M9 straps    2 um wide, VSS and VDD alternating every 3.125 um, with a pair centred under each bump
+             column, so that a pad lands on both nets twice
+M8 straps    1.6 um wide, VSS and VDD alternating every 2.7 um
 ============ ==========================================================================================
 
-**Bump offset:** the drop figures assume the south-west bump centre at x = 25.0 um and y = 25.0 um from
-the block's south-west corner, which puts 5 columns and 10 rows of bumps on a copy, 25 of each net.
+**Bump offset:** the block assumes a bump centred on its own centre. For the 266.65 by 526.23 um die the
+south-west bump centre then lies at x = 33.33 um and y = 13.12 um from the block's south-west corner,
+which puts 5 columns and 11 rows of bumps on a copy (28 VDD and 27 VSS), with equal margins on opposite
+edges. Place each copy so that the chip's array falls there: the drop figures below assume it.
 
 The static drop limit is 3% per rail at 1.25 times power-virus power. The drops of the two levels add,
 so the limit is shared: 2.25% from the bumps to the tiles' pins and the top's cells, and 0.75% inside
@@ -155,10 +158,13 @@ No port accepts a transfer while the logic behind it is in reset: ``host_in_read
 ``op_ready`` stay low while ``rst_n`` is held.
 
 The wire from each reset port to the first stage of every synchronizer is bounded to one main clock
-period, 909 ps, with no hold check. The top's wire up to the tile pins takes ``[top share]`` ps of the
-bound, and the tile's wire from its pin to its synchronizers ``[tile share]`` ps. In top-route-d both
-levels applied the whole 909 ps to their own part, and flat timing found ``rst_n`` reaching the first
-stage inside tiles 0 to 3 and 5 up to 219.5 ps past the bound.
+period, 909 ps, counted from the port with no clock insertion at either end, and with no hold check.
+The top's wire up to the tile pins takes 759 ps of the bound, and the tile's wire from its pin to its
+synchronizers 150 ps, the flop's setup included. Each level's constraints judge their own share, and the
+flat timing check across the hierarchy judges the whole wire. An edge therefore reaches the nine
+synchronizers of a domain within one cycle of each other, and the tiles and the top enter and leave reset
+within two cycles of each other. Drive each reset port from a point whose own wire to the block is
+outside this bound.
 
 Port budgets
 ------------

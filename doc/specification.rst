@@ -63,9 +63,10 @@ Multiply queue and op_ready
 Multiplies wait in order in a queue in front of the multiplier. Other operations never wait for a
 multiply. ``op_ready`` is computed at each edge from the room left in the tile, so that the operation
 being received and one more whole operation can always be taken (Interfaces and registers, Operation
-link). At ``MUL_WIDTH`` 32 a stream of two 64-bit multiplies to one other operation keeps
-``op_ready`` high at one operation every second cycle. A stream of 64-bit multiplies alone runs at one
-every three cycles, and ``op_ready`` paces it.
+link). At ``MUL_WIDTH`` 32 a stream of 64-bit multiplies alone runs at one every 3.39 cycles
+(``test=placement``), paced by ``op_ready``, so a port holds one operation every second cycle only
+while at least about half of its operations are not 64-bit multiplies. One multiply to one other
+operation keeps ``op_ready`` high for all but about 0.7% of the cycles (``test=virus``).
 
 Nonblocking buffer
 ~~~~~~~~~~~~~~~~~~
@@ -139,7 +140,7 @@ two sources in opposite banks (A, B, old value)          2
 one source (A, old value)                                2
 two sources in the same bank                             3
 MUX (A, B, C, old value)                                 3
-64-bit MUL stream at ``MUL_WIDTH`` 32                    3, paced by ``op_ready``
+64-bit MUL stream at ``MUL_WIDTH`` 32                    3.39, paced by ``op_ready``
 ======================================================== ==============================
 
 Writes
@@ -211,6 +212,12 @@ again at the scheduler. Every flag therefore passes the same three registers, so
 edge's state of every cover at once. It takes the engine as quiet after all flags have been quiet in
 four consecutive cycles.
 
+The testbench checks every region end of every test that ``make sim`` runs on the RTL. When the
+scheduler decides, no cover, wake, done, copy, memory access or quiet flag may still be live anywhere in
+the engine, and the decision must come in the first cycle in which the engine has been quiet for seven
+cycles (the three flag registers and the four quiet cycles) and the region has been open for four. The
+sign-off runs see only the engine's ports and leave this check out.
+
 Host controller
 ~~~~~~~~~~~~~~~
 
@@ -264,9 +271,10 @@ port per region.
 A program that breaks a rule still runs correctly. A and B in one bank costs a cycle per issue. A list
 in another port pair's bank takes three cycles more to start, because it crosses the spine through a
 landing register at the centre and a slot beside its walker, competes with that pair at its walker, and
-each walker starts at most one such list every third cycle. A misordered list sets the order
-error. Destinations crowded into one bank fill its write queue, whose writes then take cycles from
-issue.
+each walker starts at most one such list every third cycle. The testbench measures such a list against
+the same list in the own pair's bank with the probe registers, in ``test=placement``, and expects
+exactly three cycles more. A misordered list sets the order error. Destinations crowded into one bank
+fill its write queue, whose writes then take cycles from issue.
 
 Clocks, resets and modes
 ------------------------
@@ -290,6 +298,17 @@ reset alone clears the ring's shift registers and lowers the transfer request. I
 because a request that is still crossing may be applied after the reset, and it must then find the
 configuration that it announced. The main domain keeps its applied configuration until the next
 update.
+
+Both resets are asynchronous at the block's ports. Each is bounded from its port to the first stage
+of every synchronizer that it feeds, the top's and one in each tile, by one main clock period (909 ps),
+counted from the port with no clock insertion at either end. An edge then reaches all nine
+synchronizers of a domain within one ``clk`` cycle of each other, and with one more cycle for a stage
+that goes metastable, the tiles and the top enter and leave reset within two cycles of each other.
+The handshakes across the spine tolerate that spread, because a tile holds ``op_ready`` low and the top
+holds ``host_in_ready`` low until their own synchronizers release. The bound is shared between the
+levels: 759 ps for the top's wire from the port to the tiles' reset pins and 150 ps for the tile's wire
+from its pin to its synchronizer, the flop's setup included. Each level's constraints judge its own
+share, and the flat timing check across the hierarchy judges the whole wire against 909 ps.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -395,10 +414,17 @@ Power grid
 ----------
 
 Supply comes only from the bumps, on a 50 um pitch with VDD and VSS alternating in a checkerboard.
-The top's grid has M1 and M2 rails, M5 and M6 straps, M7 straps shared with signals, and M8 and M9
-straps of 1.6 um for power only, with a pair of M9 straps centred under each bump column. The tiles'
-M6 straps are their supply pins and are reached from M7. The SRAMs' M4 pins are reached through M5
-straps in a macro grid. The tile's own grid has M1 and M2 rails and M5 and M6 straps, with the M5
+The block assumes a bump centred on the die's centre, which puts the array's outer rows and columns
+at equal distances from opposite edges (13.1 um from the north and south edges and 33.3 um from the
+east and west edges for the 266.65 by 526.23 um die), and 11 rows of 5 bumps on the block. With the
+array 25 um from the south-west corner instead, the last row lay 51 um from the north edge, and the
+static drop over the virus peaked there. The top's grid has M1 and M2 rails, M5 and M6 straps, M7
+straps shared with signals, and M8 and M9 for power only. M8 straps are 1.6 um wide at a 2.7 um
+pitch, alternating nets, and M9 straps are 2 um wide at a 3.125 um pitch, a VSS and VDD pair centred
+under each bump column, so that every pad lands on both nets. The M9 straps are as wide as the rules
+allow, and both layers keep the 1 um spacing that wide metal needs. The tiles' M6 straps are their
+supply pins and are reached from M7. The SRAMs' M4 pins are reached through M5 straps in a macro grid.
+The tile's own grid has M1 and M2 rails and M5 and M6 straps, with the M5
 straps doubled over the multiplier and shifter and stopped 3 um short of the east edge, which keeps the
 last tracks beside the pins free.
 
@@ -407,3 +433,39 @@ the tiles' pins and the top's cells and 0.75% inside a tile. The drop is compute
 power and scales with current, so the limits are 1.8% for the top and 0.6% for the tile. Each SRAM
 counts at no less than 4 mW (256x128) or 3 mW (the others) in the virus run, and only the shortfall of
 the Liberty's own figure is added as macro power.
+
+Power virus
+~~~~~~~~~~~
+
+The power virus (``test=virus``) is the step whose activity sets the drop. Sixteen rings of sixteen
+operations each pass through every port in turn. A ring operation changes its own word at every lap and
+wakes the ring's next operation. Shifts move 5555 left or AAAA right by one bit, so the word flips
+between the two patterns, and 64-bit multiplies take x * -2 from 1, so the word's sign flips. Every word
+changes at exactly 64 laps, and then each ring stops at its first unchanged result. The list of each
+ring operation also wakes nine leaves on other ports. Leaves are multiplies and shifts on the 5555 and
+AAAA words whose results never change, so every port always has an operation to issue while the walkers
+and write queues keep room to spare. Two memory reads, one in each modeled-memory bank, hold the lowest
+slots of ports 0 and 7 and are woken from port 4. Multiplies and shifts issue about one to one, because a
+64-bit multiply takes 3.4 cycles in a stream and two multiplies to one shift would let the multiplier
+pace the port.
+
+The virus holds no memory write. An MWR takes effect only in an update region, which opens after the
+whole engine has drained, and the queues and signal banks would then stand idle for 60 to 95 cycles.
+
+The testbench counts, for each of the 30 SRAMs, the cycles of the step in which its wrapper's read or
+write enable is asserted. The step runs from the edge at which the host starts it for as many cycles as
+the performance word counts. An SRAM is busy when no run of more than 64 consecutive cycles of the step
+passes without an access, and the run fails if any SRAM is idle for longer. The count reaches into the
+engine, so runs that see only its ports, such as the sign-off runs, leave it out. The bench prints these
+figures:
+
+================================ ==============================================================
+Figure                           Meaning
+================================ ==============================================================
+``virus_ops_per_cycle``          operations started per cycle of the step, at most 4.0
+``virus_start_ns``               time at which the step starts, the start of the power window
+``virus_end_ns``                 time at which the step ends, the end of the power window
+``virus_sram_NAME_per_cycle``    accesses per cycle of one SRAM over the step
+``virus_sram_idle_max``          longest idle run of any SRAM, in cycles, at most 64
+``virus_sram_per_cycle_min``     accesses per cycle of the least busy SRAM
+================================ ==============================================================

@@ -90,3 +90,5 @@ model = ["tests/models/fakeregfile_128x64.v"]
 # The power virus of the engine's bench sets the activity for power and drop
 [power]
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -119,12 +119,14 @@ output_ns = [0.0, 2.5]
 # tile's LEF
 [power]
 mode = "func"
-# The power virus sets the activity for power and drop
+# The power virus sets the activity for power and drop, over its step alone
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 # The specification estimates 4 mW for each 256x128 SRAM and 3 mW for each
 # other macro. The Liberty views give about 3.1 mW for every SRAM in the
 # virus run (a 1.345 pJ clock edge and 0.129 mW of leakage), so only the
 # 256x128 banks fall short, by at most 0.912 mW (make top-sram-check).
 macro_mw.fakeram_256x128 = 0.912
-sources.VDD = [["M9", 28.10, 19.00], ["M9", 28.10, 22.00], ["M9", 28.10, 25.00], ["M9", 28.10, 28.00], ["M9", 28.10, 31.00], ["M9", 28.10, 119.00], ["M9", 28.10, 122.00], ["M9", 28.10, 125.00], ["M9", 28.10, 128.00], ["M9", 28.10, 131.00], ["M9", 28.10, 219.00], ["M9", 28.10, 222.00], ["M9", 28.10, 225.00], ["M9", 28.10, 228.00], ["M9", 28.10, 231.00], ["M9", 28.10, 319.00], ["M9", 28.10, 322.00], ["M9", 28.10, 325.00], ["M9", 28.10, 328.00], ["M9", 28.10, 331.00], ["M9", 28.10, 419.00], ["M9", 28.10, 422.00], ["M9", 28.10, 425.00], ["M9", 28.10, 428.00], ["M9", 28.10, 431.00], ["M9", 78.10, 69.00], ["M9", 78.10, 72.00], ["M9", 78.10, 75.00], ["M9", 78.10, 78.00], ["M9", 78.10, 81.00], ["M9", 78.10, 169.00], ["M9", 78.10, 172.00], ["M9", 78.10, 175.00], ["M9", 78.10, 178.00], ["M9", 78.10, 181.00], ["M9", 78.10, 269.00], ["M9", 78.10, 272.00], ["M9", 78.10, 275.00], ["M9", 78.10, 278.00], ["M9", 78.10, 281.00], ["M9", 78.10, 369.00], ["M9", 78.10, 372.00], ["M9", 78.10, 375.00], ["M9", 78.10, 378.00], ["M9", 78.10, 381.00], ["M9", 78.10, 469.00], ["M9", 78.10, 472.00], ["M9", 78.10, 475.00], ["M9", 78.10, 478.00], ["M9", 78.10, 481.00], ["M9", 128.10, 19.00], ["M9", 128.10, 22.00], ["M9", 128.10, 25.00], ["M9", 128.10, 28.00], ["M9", 128.10, 31.00], ["M9", 128.10, 119.00], ["M9", 128.10, 122.00], ["M9", 128.10, 125.00], ["M9", 128.10, 128.00], ["M9", 128.10, 131.00], ["M9", 128.10, 219.00], ["M9", 128.10, 222.00], ["M9", 128.10, 225.00], ["M9", 128.10, 228.00], ["M9", 128.10, 231.00], ["M9", 128.10, 319.00], ["M9", 128.10, 322.00], ["M9", 128.10, 325.00], ["M9", 128.10, 328.00], ["M9", 128.10, 331.00], ["M9", 128.10, 419.00], ["M9", 128.10, 422.00], ["M9", 128.10, 425.00], ["M9", 128.10, 428.00], ["M9", 128.10, 431.00], ["M9", 178.10, 69.00], ["M9", 178.10, 72.00], ["M9", 178.10, 75.00], ["M9", 178.10, 78.00], ["M9", 178.10, 81.00], ["M9", 178.10, 169.00], ["M9", 178.10, 172.00], ["M9", 178.10, 175.00], ["M9", 178.10, 178.00], ["M9", 178.10, 181.00], ["M9", 178.10, 269.00], ["M9", 178.10, 272.00], ["M9", 178.10, 275.00], ["M9", 178.10, 278.00], ["M9", 178.10, 281.00], ["M9", 178.10, 369.00], ["M9", 178.10, 372.00], ["M9", 178.10, 375.00], ["M9", 178.10, 378.00], ["M9", 178.10, 381.00], ["M9", 178.10, 469.00], ["M9", 178.10, 472.00], ["M9", 178.10, 475.00], ["M9", 178.10, 478.00], ["M9", 178.10, 481.00], ["M9", 228.10, 19.00], ["M9", 228.10, 22.00], ["M9", 228.10, 25.00], ["M9", 228.10, 28.00], ["M9", 228.10, 31.00], ["M9", 228.10, 119.00], ["M9", 228.10, 122.00], ["M9", 228.10, 125.00], ["M9", 228.10, 128.00], ["M9", 228.10, 131.00], ["M9", 228.10, 219.00], ["M9", 228.10, 222.00], ["M9", 228.10, 225.00], ["M9", 228.10, 228.00], ["M9", 228.10, 231.00], ["M9", 228.10, 319.00], ["M9", 228.10, 322.00], ["M9", 228.10, 325.00], ["M9", 228.10, 328.00], ["M9", 228.10, 331.00], ["M9", 228.10, 419.00], ["M9", 228.10, 422.00], ["M9", 228.10, 425.00], ["M9", 228.10, 428.00], ["M9", 228.10, 431.00]]
-sources.VSS = [["M9", 21.90, 69.00], ["M9", 21.90, 72.00], ["M9", 21.90, 75.00], ["M9", 21.90, 78.00], ["M9", 21.90, 81.00], ["M9", 21.90, 169.00], ["M9", 21.90, 172.00], ["M9", 21.90, 175.00], ["M9", 21.90, 178.00], ["M9", 21.90, 181.00], ["M9", 21.90, 269.00], ["M9", 21.90, 272.00], ["M9", 21.90, 275.00], ["M9", 21.90, 278.00], ["M9", 21.90, 281.00], ["M9", 21.90, 369.00], ["M9", 21.90, 372.00], ["M9", 21.90, 375.00], ["M9", 21.90, 378.00], ["M9", 21.90, 381.00], ["M9", 21.90, 469.00], ["M9", 21.90, 472.00], ["M9", 21.90, 475.00], ["M9", 21.90, 478.00], ["M9", 21.90, 481.00], ["M9", 71.90, 19.00], ["M9", 71.90, 22.00], ["M9", 71.90, 25.00], ["M9", 71.90, 28.00], ["M9", 71.90, 31.00], ["M9", 71.90, 119.00], ["M9", 71.90, 122.00], ["M9", 71.90, 125.00], ["M9", 71.90, 128.00], ["M9", 71.90, 131.00], ["M9", 71.90, 219.00], ["M9", 71.90, 222.00], ["M9", 71.90, 225.00], ["M9", 71.90, 228.00], ["M9", 71.90, 231.00], ["M9", 71.90, 319.00], ["M9", 71.90, 322.00], ["M9", 71.90, 325.00], ["M9", 71.90, 328.00], ["M9", 71.90, 331.00], ["M9", 71.90, 419.00], ["M9", 71.90, 422.00], ["M9", 71.90, 425.00], ["M9", 71.90, 428.00], ["M9", 71.90, 431.00], ["M9", 121.90, 69.00], ["M9", 121.90, 72.00], ["M9", 121.90, 75.00], ["M9", 121.90, 78.00], ["M9", 121.90, 81.00], ["M9", 121.90, 169.00], ["M9", 121.90, 172.00], ["M9", 121.90, 175.00], ["M9", 121.90, 178.00], ["M9", 121.90, 181.00], ["M9", 121.90, 269.00], ["M9", 121.90, 272.00], ["M9", 121.90, 275.00], ["M9", 121.90, 278.00], ["M9", 121.90, 281.00], ["M9", 121.90, 369.00], ["M9", 121.90, 372.00], ["M9", 121.90, 375.00], ["M9", 121.90, 378.00], ["M9", 121.90, 381.00], ["M9", 121.90, 469.00], ["M9", 121.90, 472.00], ["M9", 121.90, 475.00], ["M9", 121.90, 478.00], ["M9", 121.90, 481.00], ["M9", 171.90, 19.00], ["M9", 171.90, 22.00], ["M9", 171.90, 25.00], ["M9", 171.90, 28.00], ["M9", 171.90, 31.00], ["M9", 171.90, 119.00], ["M9", 171.90, 122.00], ["M9", 171.90, 125.00], ["M9", 171.90, 128.00], ["M9", 171.90, 131.00], ["M9", 171.90, 219.00], ["M9", 171.90, 222.00], ["M9", 171.90, 225.00], ["M9", 171.90, 228.00], ["M9", 171.90, 231.00], ["M9", 171.90, 319.00], ["M9", 171.90, 322.00], ["M9", 171.90, 325.00], ["M9", 171.90, 328.00], ["M9", 171.90, 331.00], ["M9", 171.90, 419.00], ["M9", 171.90, 422.00], ["M9", 171.90, 425.00], ["M9", 171.90, 428.00], ["M9", 171.90, 431.00], ["M9", 221.90, 69.00], ["M9", 221.90, 72.00], ["M9", 221.90, 75.00], ["M9", 221.90, 78.00], ["M9", 221.90, 81.00], ["M9", 221.90, 169.00], ["M9", 221.90, 172.00], ["M9", 221.90, 175.00], ["M9", 221.90, 178.00], ["M9", 221.90, 181.00], ["M9", 221.90, 269.00], ["M9", 221.90, 272.00], ["M9", 221.90, 275.00], ["M9", 221.90, 278.00], ["M9", 221.90, 281.00], ["M9", 221.90, 369.00], ["M9", 221.90, 372.00], ["M9", 221.90, 375.00], ["M9", 221.90, 378.00], ["M9", 221.90, 381.00], ["M9", 221.90, 469.00], ["M9", 221.90, 472.00], ["M9", 221.90, 475.00], ["M9", 221.90, 478.00], ["M9", 221.90, 481.00]]
+sources.VDD = [["M9", 34.8885, 7.12], ["M9", 34.8885, 10.12], ["M9", 34.8885, 13.12], ["M9", 34.8885, 16.12], ["M9", 34.8885, 19.12], ["M9", 34.8885, 107.12], ["M9", 34.8885, 110.12], ["M9", 34.8885, 113.12], ["M9", 34.8885, 116.12], ["M9", 34.8885, 119.12], ["M9", 34.8885, 207.12], ["M9", 34.8885, 210.12], ["M9", 34.8885, 213.12], ["M9", 34.8885, 216.12], ["M9", 34.8885, 219.12], ["M9", 34.8885, 307.12], ["M9", 34.8885, 310.12], ["M9", 34.8885, 313.12], ["M9", 34.8885, 316.12], ["M9", 34.8885, 319.12], ["M9", 34.8885, 407.12], ["M9", 34.8885, 410.12], ["M9", 34.8885, 413.12], ["M9", 34.8885, 416.12], ["M9", 34.8885, 419.12], ["M9", 34.8885, 507.12], ["M9", 34.8885, 510.12], ["M9", 34.8885, 513.12], ["M9", 34.8885, 516.12], ["M9", 34.8885, 519.12], ["M9", 84.8885, 57.12], ["M9", 84.8885, 60.12], ["M9", 84.8885, 63.12], ["M9", 84.8885, 66.12], ["M9", 84.8885, 69.12], ["M9", 84.8885, 157.12], ["M9", 84.8885, 160.12], ["M9", 84.8885, 163.12], ["M9", 84.8885, 166.12], ["M9", 84.8885, 169.12], ["M9", 84.8885, 257.12], ["M9", 84.8885, 260.12], ["M9", 84.8885, 263.12], ["M9", 84.8885, 266.12], ["M9", 84.8885, 269.12], ["M9", 84.8885, 357.12], ["M9", 84.8885, 360.12], ["M9", 84.8885, 363.12], ["M9", 84.8885, 366.12], ["M9", 84.8885, 369.12], ["M9", 84.8885, 457.12], ["M9", 84.8885, 460.12], ["M9", 84.8885, 463.12], ["M9", 84.8885, 466.12], ["M9", 84.8885, 469.12], ["M9", 134.8885, 7.12], ["M9", 134.8885, 10.12], ["M9", 134.8885, 13.12], ["M9", 134.8885, 16.12], ["M9", 134.8885, 19.12], ["M9", 134.8885, 107.12], ["M9", 134.8885, 110.12], ["M9", 134.8885, 113.12], ["M9", 134.8885, 116.12], ["M9", 134.8885, 119.12], ["M9", 134.8885, 207.12], ["M9", 134.8885, 210.12], ["M9", 134.8885, 213.12], ["M9", 134.8885, 216.12], ["M9", 134.8885, 219.12], ["M9", 134.8885, 307.12], ["M9", 134.8885, 310.12], ["M9", 134.8885, 313.12], ["M9", 134.8885, 316.12], ["M9", 134.8885, 319.12], ["M9", 134.8885, 407.12], ["M9", 134.8885, 410.12], ["M9", 134.8885, 413.12], ["M9", 134.8885, 416.12], ["M9", 134.8885, 419.12], ["M9", 134.8885, 507.12], ["M9", 134.8885, 510.12], ["M9", 134.8885, 513.12], ["M9", 134.8885, 516.12], ["M9", 134.8885, 519.12], ["M9", 184.8885, 57.12], ["M9", 184.8885, 60.12], ["M9", 184.8885, 63.12], ["M9", 184.8885, 66.12], ["M9", 184.8885, 69.12], ["M9", 184.8885, 157.12], ["M9", 184.8885, 160.12], ["M9", 184.8885, 163.12], ["M9", 184.8885, 166.12], ["M9", 184.8885, 169.12], ["M9", 184.8885, 257.12], ["M9", 184.8885, 260.12], ["M9", 184.8885, 263.12], ["M9", 184.8885, 266.12], ["M9", 184.8885, 269.12], ["M9", 184.8885, 357.12], ["M9", 184.8885, 360.12], ["M9", 184.8885, 363.12], ["M9", 184.8885, 366.12], ["M9", 184.8885, 369.12], ["M9", 184.8885, 457.12], ["M9", 184.8885, 460.12], ["M9", 184.8885, 463.12], ["M9", 184.8885, 466.12], ["M9", 184.8885, 469.12], ["M9", 234.8885, 7.12], ["M9", 234.8885, 10.12], ["M9", 234.8885, 13.12], ["M9", 234.8885, 16.12], ["M9", 234.8885, 19.12], ["M9", 234.8885, 107.12], ["M9", 234.8885, 110.12], ["M9", 234.8885, 113.12], ["M9", 234.8885, 116.12], ["M9", 234.8885, 119.12], ["M9", 234.8885, 207.12], ["M9", 234.8885, 210.12], ["M9", 234.8885, 213.12], ["M9", 234.8885, 216.12], ["M9", 234.8885, 219.12], ["M9", 234.8885, 307.12], ["M9", 234.8885, 310.12], ["M9", 234.8885, 313.12], ["M9", 234.8885, 316.12], ["M9", 234.8885, 319.12], ["M9", 234.8885, 407.12], ["M9", 234.8885, 410.12], ["M9", 234.8885, 413.12], ["M9", 234.8885, 416.12], ["M9", 234.8885, 419.12], ["M9", 234.8885, 507.12], ["M9", 234.8885, 510.12], ["M9", 234.8885, 513.12], ["M9", 234.8885, 516.12], ["M9", 234.8885, 519.12]]
+sources.VSS = [["M9", 31.7635, 57.12], ["M9", 31.7635, 60.12], ["M9", 31.7635, 63.12], ["M9", 31.7635, 66.12], ["M9", 31.7635, 69.12], ["M9", 31.7635, 157.12], ["M9", 31.7635, 160.12], ["M9", 31.7635, 163.12], ["M9", 31.7635, 166.12], ["M9", 31.7635, 169.12], ["M9", 31.7635, 257.12], ["M9", 31.7635, 260.12], ["M9", 31.7635, 263.12], ["M9", 31.7635, 266.12], ["M9", 31.7635, 269.12], ["M9", 31.7635, 357.12], ["M9", 31.7635, 360.12], ["M9", 31.7635, 363.12], ["M9", 31.7635, 366.12], ["M9", 31.7635, 369.12], ["M9", 31.7635, 457.12], ["M9", 31.7635, 460.12], ["M9", 31.7635, 463.12], ["M9", 31.7635, 466.12], ["M9", 31.7635, 469.12], ["M9", 81.7635, 7.12], ["M9", 81.7635, 10.12], ["M9", 81.7635, 13.12], ["M9", 81.7635, 16.12], ["M9", 81.7635, 19.12], ["M9", 81.7635, 107.12], ["M9", 81.7635, 110.12], ["M9", 81.7635, 113.12], ["M9", 81.7635, 116.12], ["M9", 81.7635, 119.12], ["M9", 81.7635, 207.12], ["M9", 81.7635, 210.12], ["M9", 81.7635, 213.12], ["M9", 81.7635, 216.12], ["M9", 81.7635, 219.12], ["M9", 81.7635, 307.12], ["M9", 81.7635, 310.12], ["M9", 81.7635, 313.12], ["M9", 81.7635, 316.12], ["M9", 81.7635, 319.12], ["M9", 81.7635, 407.12], ["M9", 81.7635, 410.12], ["M9", 81.7635, 413.12], ["M9", 81.7635, 416.12], ["M9", 81.7635, 419.12], ["M9", 81.7635, 507.12], ["M9", 81.7635, 510.12], ["M9", 81.7635, 513.12], ["M9", 81.7635, 516.12], ["M9", 81.7635, 519.12], ["M9", 131.7635, 57.12], ["M9", 131.7635, 60.12], ["M9", 131.7635, 63.12], ["M9", 131.7635, 66.12], ["M9", 131.7635, 69.12], ["M9", 131.7635, 157.12], ["M9", 131.7635, 160.12], ["M9", 131.7635, 163.12], ["M9", 131.7635, 166.12], ["M9", 131.7635, 169.12], ["M9", 131.7635, 257.12], ["M9", 131.7635, 260.12], ["M9", 131.7635, 263.12], ["M9", 131.7635, 266.12], ["M9", 131.7635, 269.12], ["M9", 131.7635, 357.12], ["M9", 131.7635, 360.12], ["M9", 131.7635, 363.12], ["M9", 131.7635, 366.12], ["M9", 131.7635, 369.12], ["M9", 131.7635, 457.12], ["M9", 131.7635, 460.12], ["M9", 131.7635, 463.12], ["M9", 131.7635, 466.12], ["M9", 131.7635, 469.12], ["M9", 181.7635, 7.12], ["M9", 181.7635, 10.12], ["M9", 181.7635, 13.12], ["M9", 181.7635, 16.12], ["M9", 181.7635, 19.12], ["M9", 181.7635, 107.12], ["M9", 181.7635, 110.12], ["M9", 181.7635, 113.12], ["M9", 181.7635, 116.12], ["M9", 181.7635, 119.12], ["M9", 181.7635, 207.12], ["M9", 181.7635, 210.12], ["M9", 181.7635, 213.12], ["M9", 181.7635, 216.12], ["M9", 181.7635, 219.12], ["M9", 181.7635, 307.12], ["M9", 181.7635, 310.12], ["M9", 181.7635, 313.12], ["M9", 181.7635, 316.12], ["M9", 181.7635, 319.12], ["M9", 181.7635, 407.12], ["M9", 181.7635, 410.12], ["M9", 181.7635, 413.12], ["M9", 181.7635, 416.12], ["M9", 181.7635, 419.12], ["M9", 181.7635, 507.12], ["M9", 181.7635, 510.12], ["M9", 181.7635, 513.12], ["M9", 181.7635, 516.12], ["M9", 181.7635, 519.12], ["M9", 231.7635, 57.12], ["M9", 231.7635, 60.12], ["M9", 231.7635, 63.12], ["M9", 231.7635, 66.12], ["M9", 231.7635, 69.12], ["M9", 231.7635, 157.12], ["M9", 231.7635, 160.12], ["M9", 231.7635, 163.12], ["M9", 231.7635, 166.12], ["M9", 231.7635, 169.12], ["M9", 231.7635, 257.12], ["M9", 231.7635, 260.12], ["M9", 231.7635, 263.12], ["M9", 231.7635, 266.12], ["M9", 231.7635, 269.12], ["M9", 231.7635, 357.12], ["M9", 231.7635, 360.12], ["M9", 231.7635, 363.12], ["M9", 231.7635, 366.12], ["M9", 231.7635, 369.12], ["M9", 231.7635, 457.12], ["M9", 231.7635, 460.12], ["M9", 231.7635, 463.12], ["M9", 231.7635, 466.12], ["M9", 231.7635, 469.12]]

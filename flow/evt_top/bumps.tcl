@@ -1,9 +1,10 @@
 # Bump feed points
 
 # Prints the [power] sources of the sign-off configuration for the tile LEF
-# given as the argument: one bump every 50 um, VDD where column plus row is
-# even, each fed at five points on its own net's M9 strap under the 16 um pad.
-# The strap offsets follow the M9 pairs of pdn.tcl.
+# given as the argument: one bump every 50 um from the origin that
+# dimensions.tcl derives, VDD where column plus row is even, each fed at five
+# points on its own net's M9 strap under the 16 um pad. The strap offsets
+# follow the M9 pairs of pdn.tcl.
 source [file join [file dirname [info script]] dimensions.tcl]
 
 set lef [open [lindex $argv 0]]
@@ -14,15 +15,16 @@ lassign [floorplan::die_size $tile_width $tile_height] width height
 
 set pitch $floorplan::bump_pitch
 set half_pad [expr {$floorplan::bump_pad / 2}]
-set strap_offset {VSS -3.1 VDD 3.1}
+lassign [floorplan::bump_origin $width $height] origin_x origin_y
+set strap_offset {VSS -1.5625 VDD 1.5625}
 set points {VDD {} VSS {}}
-for {set column 0} {$floorplan::bump_offset + $column * $pitch + $half_pad <= $width} {incr column} {
-  for {set row 0} {$floorplan::bump_offset + $row * $pitch + $half_pad <= $height} {incr row} {
+for {set column 0} {$origin_x + $column * $pitch + $half_pad <= $width} {incr column} {
+  for {set row 0} {$origin_y + $row * $pitch + $half_pad <= $height} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set x [expr {$floorplan::bump_offset + $column * $pitch + [dict get $strap_offset $net]}]
-    set y [expr {$floorplan::bump_offset + $row * $pitch}]
+    set x [expr {$origin_x + $column * $pitch + [dict get $strap_offset $net]}]
+    set y [expr {$origin_y + $row * $pitch}]
     foreach step {-6 -3 0 3 6} {
-      dict lappend points $net [format {["M9", %.2f, %.2f]} $x [expr {$y + $step}]]
+      dict lappend points $net [format {["M9", %.4f, %.2f]} $x [expr {$y + $step}]]
     }
   }
 }

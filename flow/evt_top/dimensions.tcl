@@ -34,8 +34,23 @@ namespace eval floorplan {
 
   # bumps of the flip-chip array, VDD where column plus row is even
   variable bump_pitch 50.0
-  variable bump_offset 25.0
   variable bump_pad 16.0
+
+  # The block assumes a bump on its centre, so that the array's margins are
+  # equal on opposite edges. Returns the centre of the south-west bump.
+  proc bump_origin {width height} {
+    variable bump_pitch
+    variable bump_pad
+    set origin {}
+    foreach size [list $width $height] {
+      set first [expr {fmod($size / 2.0, $bump_pitch)}]
+      if {$first < $bump_pad / 2.0} {
+        set first [expr {$first + $bump_pitch}]
+      }
+      lappend origin $first
+    }
+    return $origin
+  }
 
   proc grid_up {value grid} {
     return [expr {ceil($value / $grid - 1e-6) * $grid}]

@@ -24,14 +24,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 # M7 also carries signals, so its straps stay narrow and sparse
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.632 -pitch 10.8 -offset 1.0
 
-# M8 and M9 carry power only. Each M9 pair is centred on a bump column,
-# or halfway between two, so that a 16 um pad lands on both of its nets. The
-# offset gives the centre of a pair's first strap, which is VSS, 3.1 um left
-# of the column.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
-set m9_pitch [expr {$floorplan::bump_pitch / 4}]
-set m9_offset [expr {fmod($floorplan::bump_offset - 3.1 - $core_x + 10 * $m9_pitch, $m9_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.6 -pitch $m9_pitch -offset $m9_offset
+# M8 and M9 carry power only, so they are filled densely, every strap at
+# least 1 um from the next as wide metal needs. M8 alternates the nets every
+# 2.7 um. M9 straps are 2 um wide, the widest the rules allow, and alternate
+# every 3.125 um, a VSS and VDD pair centred on every bump column and three
+# more between two, so that a 16 um pad lands on both nets twice. The offset
+# gives the centre of a pair's first strap, which is VSS.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+set die [$block getDieArea]
+lassign [floorplan::bump_origin [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] bump_x
+set m9_pitch [expr {$floorplan::bump_pitch / 8}]
+set m9_offset [expr {fmod($bump_x - 1.5625 - $core_x + 20 * $m9_pitch, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch $m9_pitch -offset $m9_offset
 
 # Join the layers. V6 and V8 arrays need a wider cut pitch than the via rules
 # give, or the cuts break the rule deck's spacing.

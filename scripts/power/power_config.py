@@ -35,8 +35,10 @@ end_ns = int(ends[0]) / 1000.0
 if not start_ns < end_ns:
     fail(f"the step ends at {end_ns} ns, before it starts at {start_ns} ns")
 
-# Point the power run at the test and its step
+# Point the power run at the test and its step, in place of any window that
+# the configuration names
 text = open(arguments.config).read()
+text = re.sub(r'^(from_ns|to_ns)\s*=.*\n', "", text, flags=re.M)
 line = re.compile(r'^workload\s*=\s*"[^"]*"\s*$', re.M)
 if len(line.findall(text)) != 1:
     fail(f"{arguments.config} has no single workload line")
