@@ -4,10 +4,12 @@ TILE_ROOT := $(CURDIR)
 include tools/tools.mk
 include flow/evt_tile/flow.mk
 -include flow/evt_top/flow.mk
+include flow/views/views.mk
 include tests/checks.mk
 include tests/scan_top.mk
 include tests/targets.mk
 include tests/power.mk
+include tests/function.mk
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -15,7 +17,7 @@ SIM_BUILD := build/sim
 TEST ?= operations
 SEED ?= 1
 
-.PHONY: help test ci ci-function ci-checks ci-tile ci-top signoff tile-scan-final top-scan-final model sim clean
+.PHONY: help test ci ci-layout ci-checks ci-tile ci-top signoff tile-scan-final top-scan-final model sim clean
 
 help:
 	@echo "make test       everything that CI runs"
@@ -23,22 +25,33 @@ help:
 	@echo "make model      the protocol models"
 	@echo "make tile-place place the tile; make top-place place the top"
 
-# Continuous integration
+# Continuous integration. The top's mutant check takes the longest, so the
+# function checks of each level and the layout steps run side by side as
+# three serial makes, because the layout flow's makefile fails when make runs
+# it in parallel. The function lanes read tests/function.mk alone, since a
+# make that reads the flows rewrites their content stamps as it starts.
 test: ci
 
-ci: ci-function ci-checks ci-tile ci-top
+ci:
+	@declare -A lanes; \
+	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-top & lanes[$$!]=ci-function-top; \
+	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-tile & lanes[$$!]=ci-function-tile; \
+	$(MAKE) --no-print-directory -j1 ci-layout & lanes[$$!]=ci-layout; \
+	failed=""; for pid in $${!lanes[@]}; do wait $$pid || failed="$$failed $${lanes[$$pid]}"; done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 	@echo "ci: all checks passed"
+
+# Reset simulation, then the tile through global placement and the top's
+# synthesis, one step after another
+ci-layout:
+	$(MAKE) ci-checks
+	$(MAKE) ci-tile
+	$(MAKE) ci-top
 
 # Four-state reset simulation, seen to fail once
 ci-checks:
 	$(MAKE) reset-check
 	$(MAKE) reset-check-fails
-
-# Sign-off function checks on the sources of both levels, coverage and mutants included
-SIGNOFF_JOBS ?= 8
-ci-function:
-	$(SIGNOFF) run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_tile -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/evt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_top -j $(SIGNOFF_JOBS)
 
 # Tile through global placement, its checks and its early sign-off
 ci-tile:
@@ -59,31 +72,61 @@ ci-top:
 	$(MAKE) top-synth
 	$(MAKE) top-early
 
-# Both levels from the sources to GDS and the whole sign-off of each, tile
-# first, then the project's own checks of the targets that sign-off does not
-# measure. Every step runs, and the target fails if any of them failed.
+# Both levels from the sources to GDS and the whole sign-off of each, then
+# the project's own checks of the targets that sign-off does not measure.
+# The tile's sign-off runs beside the top's layout, and the own checks of
+# both levels beside the top's sign-off. Each sign-off records its figures
+# in runs/signoff.csv, to be committed with the run's record. Every step runs, and the target fails if any of
+# them failed.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_SIDE_THREADS ?= 6
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_OWN_TILE := targets-tile tile-scan-final
 SIGNOFF_OWN_TOP := targets-top top-scan-final power-maps tile-ir-fails top-sram-check-fails
+.PHONY: signoff signoff-tile-layout signoff-tile-check signoff-top-layout signoff-top-check \
+        signoff-own-tile signoff-own-top
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed
-	$(MAKE) tile-final THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) tile-views-final tile-picture
-	-$(SIGNOFF) run signoff/evt_tile.toml -j $(SIGNOFF_THREADS) | tee $(SIGNOFF_LOGS)/evt_tile.log; \
-	    [ $${PIPESTATUS[0]} -eq 0 ] || echo "sign-off of evt_tile" >> $(SIGNOFF_LOGS)/failed
-	$(MAKE) top-synth top-place THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) top-final THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) top-picture TOP_STAGE=6_final
-	-$(SIGNOFF) run signoff/evt_top.toml -j $(SIGNOFF_THREADS) | tee $(SIGNOFF_LOGS)/evt_top.log; \
-	    [ $${PIPESTATUS[0]} -eq 0 ] || echo "sign-off of evt_top" >> $(SIGNOFF_LOGS)/failed
-	@for target in $(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP); do \
-	    echo "signoff: own check $$target"; \
-	    $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
-	        || { tail -5 $(SIGNOFF_LOGS)/$$target.log; echo "$$target" >> $(SIGNOFF_LOGS)/failed; }; \
-	done
+	$(MAKE) signoff-tile-layout
+	$(MAKE) -j 2 signoff-tile-check signoff-top-layout
+	$(MAKE) -j 3 signoff-top-check signoff-own-tile signoff-own-top
 	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
 	@echo "signoff: both levels signed off and every own check passed"
+
+signoff-tile-layout:
+	$(MAKE) -j1 tile-place THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -j1 tile-final THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -j1 tile-views-final tile-picture
+
+signoff-tile-check:
+	-$(SIGNOFF) run signoff/evt_tile.toml --record -j $(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/evt_tile.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_tile.log; \
+	    [ $$status -eq 0 ] || echo "sign-off of evt_tile" >> $(SIGNOFF_LOGS)/failed
+
+signoff-top-layout:
+	$(MAKE) -j1 top-synth top-place THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -j1 top-final THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -j1 top-picture TOP_STAGE=6_final
+
+signoff-top-check:
+	-$(SIGNOFF) run signoff/evt_top.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_top.log; \
+	    [ $$status -eq 0 ] || echo "sign-off of evt_top" >> $(SIGNOFF_LOGS)/failed
+
+# $(call signoff_own,targets): run each own check, logging it, and note the failures
+define signoff_own
+	@for target in $(1); do \
+	    echo "signoff: own check $$target"; \
+	    $(MAKE) --no-print-directory -j1 $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
+	        || { tail -5 $(SIGNOFF_LOGS)/$$target.log; echo "$$target" >> $(SIGNOFF_LOGS)/failed; }; \
+	done
+endef
+
+signoff-own-tile:
+	$(call signoff_own,$(SIGNOFF_OWN_TILE))
+
+signoff-own-top:
+	$(call signoff_own,$(SIGNOFF_OWN_TOP))
 
 # Scan shift through the final layout of each level, and its failing case
 tile-scan-final:
