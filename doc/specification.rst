@@ -423,7 +423,9 @@ straps shared with signals, and M8 and M9 for power only. M8 straps are 1.6 um w
 pitch, alternating nets, and M9 straps are 2 um wide at a 3.125 um pitch, a VSS and VDD pair centred
 under each bump column, so that every pad lands on both nets. The M9 straps are as wide as the rules
 allow, and both layers keep the 1 um spacing that wide metal needs. The tiles' M6 straps are their
-supply pins and are reached from M7. The SRAMs' M4 pins are reached through M5 straps in a macro grid.
+supply pins and are reached from M7. The SRAMs' M4 pins are reached through M5 straps in macro grids,
+at a 1.08 um pitch over the queues and 2.16 um over the banks, whose power density is a quarter of the
+queues'. The banks' sparser straps leave M5 tracks for the wires beside them.
 The tile's own grid has M1 and M2 rails and M5 and M6 straps, with the M5
 straps doubled over the multiplier and shifter and stopped 3 um short of the east edge, which keeps the
 last tracks beside the pins free.

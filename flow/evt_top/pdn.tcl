@@ -46,19 +46,31 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Reach the SRAMs' M4 pins through M5 straps over each macro
-set sram_masters {}
+# Reach the SRAMs' M4 pins through M5 straps over each macro. The banks'
+# straps are half as dense as the queues', whose power density is four
+# times theirs, to leave M5 tracks for the wires beside and over them. With
+# the denser M8 above, the banks' full strap density left shorts in the
+# channel between port 7's first bank and tile 7.
+set bank_masters {}
+set queue_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match fakeram* $master] || [string match fakeregfile* $master]} {
-    lappend sram_masters $master
+  if {[string match fakeram* $master]} {
+    lappend bank_masters $master
+  } elseif {[string match fakeregfile* $master]} {
+    lappend queue_masters $master
   }
 }
-define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
+define_pdn_grid -name bank -macro -cells [lsort -unique $bank_masters] \
   -halo {0.54 0.54 0.54 0.54} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+define_pdn_grid -name queue -macro -cells [lsort -unique $queue_masters] \
+  -halo {0.54 0.54 0.54 0.54} -voltage_domains CORE
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
 
 # Reach the tiles' M6 pins from M7, with extra straps between the core's
 define_pdn_grid -name tile -macro -cells evt_tile -halo {0 0 0 0} -voltage_domains CORE
