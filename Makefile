@@ -25,11 +25,12 @@ help:
 	@echo "make model      the protocol models"
 	@echo "make tile-place place the tile; make top-place place the top"
 
-# Continuous integration. The top's mutant check takes the longest, so the
-# function checks of each level and the layout steps run side by side as
-# three serial makes, because the layout flow's makefile fails when make runs
-# it in parallel. The function lanes read tests/function.mk alone, since a
-# make that reads the flows rewrites their content stamps as it starts.
+# Continuous integration. The function checks of each level and the layout
+# steps run side by side, since the top's mutant check alone takes most of
+# the time. Each lane is a serial make, because the layout flow's makefile
+# fails in a parallel one. The function lanes read tests/function.mk alone,
+# because a make that reads the flows rewrites their content stamps as it
+# starts, and two such makes at once can spoil a stamp.
 test: ci
 
 ci:
@@ -75,7 +76,8 @@ ci-top:
 # Both levels from the sources to GDS and the whole sign-off of each, then
 # the project's own checks of the targets that sign-off does not measure.
 # The tile's sign-off runs beside the top's layout, and the own checks of
-# both levels beside the top's sign-off. Each sign-off records its figures
+# both levels, one after another, beside the top's sign-off. Two makes that
+# read the flows at once would race on their content stamps. Each sign-off records its figures
 # in runs/signoff.csv, to be committed with the run's record. Every step runs, and the target fails if any of
 # them failed.
 SIGNOFF_THREADS ?= 8
@@ -83,13 +85,12 @@ SIGNOFF_SIDE_THREADS ?= 6
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_OWN_TILE := targets-tile tile-scan-final
 SIGNOFF_OWN_TOP := targets-top top-scan-final power-maps tile-ir-fails top-sram-check-fails
-.PHONY: signoff signoff-tile-layout signoff-tile-check signoff-top-layout signoff-top-check \
-        signoff-own-tile signoff-own-top
+.PHONY: signoff signoff-tile-layout signoff-tile-check signoff-top-layout signoff-top-check signoff-own
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed
 	$(MAKE) signoff-tile-layout
 	$(MAKE) -j 2 signoff-tile-check signoff-top-layout
-	$(MAKE) -j 3 signoff-top-check signoff-own-tile signoff-own-top
+	$(MAKE) -j 2 signoff-top-check signoff-own
 	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
 	@echo "signoff: both levels signed off and every own check passed"
 
@@ -122,11 +123,8 @@ define signoff_own
 	done
 endef
 
-signoff-own-tile:
-	$(call signoff_own,$(SIGNOFF_OWN_TILE))
-
-signoff-own-top:
-	$(call signoff_own,$(SIGNOFF_OWN_TOP))
+signoff-own:
+	$(call signoff_own,$(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP))
 
 # Scan shift through the final layout of each level, and its failing case
 tile-scan-final:

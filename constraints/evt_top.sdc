@@ -95,7 +95,10 @@ set_output_delay {*}$outside -min 0 [get_ports ring_out]
 # first stage of every synchronizer is bounded to one main clock period, in
 # place of a port budget and without a hold check. The input delay names no
 # register, so the bound counts the wire alone, and the top takes 759 ps of
-# it up to the tile pins, leaving 150 ps to the tile's own constraints.
+# it up to the tile pins, leaving 150 ps to the tile's own constraints. The
+# tile view's setup arc on each reset pin folds in the tile's clock
+# insertion, so here the pins are judged with that credit, and the flat
+# check across the hierarchy judges the whole wire against 909 ps.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set reset_bound 909
@@ -106,20 +109,6 @@ set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rs
 set_max_delay [expr {$reset_bound - $tile_reset_share}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $tile_resets
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -to $tile_resets
-
-# Disable the tile view's setup arcs on its reset pins, which fold the tile's
-# clock insertion into the pin, so that the bound above ends at the pin and
-# judges the top's wire alone. The tile's constraints judge the rest.
-set hard_tiles {}
-foreach tile $tile_cells {
-  if {![get_property $tile is_hierarchical]} {
-    lappend hard_tiles $tile
-  }
-}
-if {[llength $hard_tiles]} {
-  set_disable_timing -from clk -to rst_n $hard_tiles
-  set_disable_timing -from ring_clk -to ring_rst_n $hard_tiles
-}
 
 # Clock domain crossings
 # The main and ring clocks are asynchronous. Configuration and status cross in

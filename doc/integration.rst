@@ -160,8 +160,9 @@ No port accepts a transfer while the logic behind it is in reset: ``host_in_read
 The wire from each reset port to the first stage of every synchronizer is bounded to one main clock
 period, 909 ps, counted from the port with no clock insertion at either end, and with no hold check.
 The top's wire up to the tile pins takes 759 ps of the bound, and the tile's wire from its pin to its
-synchronizers 150 ps, the flop's setup included. Each level's constraints judge their own share, and the
-flat timing check across the hierarchy judges the whole wire. An edge therefore reaches the nine
+synchronizers 150 ps, the flop's setup included. Each level's constraints judge their own share (the
+top's with the tile view's insertion folded into the reset pins' arcs), and the flat timing check across
+the hierarchy judges the whole wire. An edge therefore reaches the nine
 synchronizers of a domain within one cycle of each other, and the tiles and the top enter and leave reset
 within two cycles of each other. Drive each reset port from a point whose own wire to the block is
 outside this bound.

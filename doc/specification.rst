@@ -308,7 +308,10 @@ The handshakes across the spine tolerate that spread, because a tile holds ``op_
 holds ``host_in_ready`` low until their own synchronizers release. The bound is shared between the
 levels: 759 ps for the top's wire from the port to the tiles' reset pins and 150 ps for the tile's wire
 from its pin to its synchronizer, the flop's setup included. Each level's constraints judge its own
-share, and the flat timing check across the hierarchy judges the whole wire against 909 ps.
+share, and the flat timing check across the hierarchy judges the whole wire against 909 ps. Note that
+the tile's timing view folds the tile's clock insertion into the setup arc of each reset pin, so the
+top's own sign-off judges its share with that credit, and only the flat check holds the top's wire to
+759 ps exactly. Disabling those arcs would remove the paths that end at the pins.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +421,8 @@ The block assumes a bump centred on the die's centre, which puts the array's out
 at equal distances from opposite edges (13.1 um from the north and south edges and 33.3 um from the
 east and west edges for the 266.65 by 526.23 um die), and 11 rows of 5 bumps on the block. With the
 array 25 um from the south-west corner instead, the last row lay 51 um from the north edge, and the
-static drop over the virus peaked there. The top's grid has M1 and M2 rails, M5 and M6 straps, M7
+static drop over the virus peaked there. The top's grid has M1 and M2 rails, M5 straps, M6 straps
+8.64 um apart, which leave the wires over the banks enough tracks, M7
 straps shared with signals, and M8 and M9 for power only. M8 straps are 1.6 um wide at a 2.7 um
 pitch, alternating nets, and M9 straps are 2 um wide at a 3.125 um pitch, a VSS and VDD pair centred
 under each bump column, so that every pad lands on both nets. The M9 straps are as wide as the rules

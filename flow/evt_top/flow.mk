@@ -59,7 +59,7 @@ $(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL_FILES) $(TOP_SDC) $(SYN
 # Copy the netlist into the flow, then floorplan and place. A new netlist,
 # constraints or floorplan and placement script starts the layout afresh.
 TOP_PLACE_FILES := $(addprefix $(TOP_SCRIPTS)/,dimensions.tcl macro_place.tcl pdn.tcl bumps.tcl pins.tcl \
-    slice_cells.tcl) $(TOP_ROOT)/flow/scripts/scan_swap.tcl
+    slice_cells.tcl grt_layers.tcl) $(TOP_ROOT)/flow/scripts/scan_swap.tcl
 TOP_GP_FILES := $(addprefix $(TOP_SCRIPTS)/,place.mk port_regions.tcl place_repair.tcl)
 define top_stage
 	@mkdir -p $(TOP_RESULTS)
@@ -95,7 +95,7 @@ endef
 # Clock tree, routing and the final database, each stage saved as a database and a DEF
 TOP_CONFIG := $(TOP_SCRIPTS)/config.mk
 TOP_CTS_FILES := $(TOP_CONFIG) $(wildcard $(addprefix $(TOP_SCRIPTS)/,cts_*.tcl clock_*.tcl scan_stitch.tcl wire_rc.tcl))
-TOP_ROUTE_FILES := $(TOP_SCRIPTS)/route.mk $(wildcard $(TOP_SCRIPTS)/grt_*.tcl $(TOP_SCRIPTS)/route_*.tcl)
+TOP_ROUTE_FILES := $(TOP_SCRIPTS)/route.mk $(wildcard $(TOP_SCRIPTS)/route_*.tcl)
 TOP_FINAL_FILES := $(TOP_SCRIPTS)/layer_rc.tcl
 TOP_LOGS := $(TOP_ORFS_HOME)/logs/asap7/evt_top/base
 top-cts:

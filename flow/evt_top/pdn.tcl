@@ -19,7 +19,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+# M6 straps cross every bank, where the router found too few tracks for the
+# wires over port 7's first bank at a 4.32 um pitch, so they stand 8.64 um
+# apart and M8 carries the current across
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 
 # M7 also carries signals, so its straps stay narrow and sparse
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.632 -pitch 10.8 -offset 1.0

@@ -8,6 +8,16 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set block [ord::get_db_block]
 
+# Route again where the first call stopped with violations. The router
+# stops a route whose count no longer falls, and a further call goes on
+# from its wires; the channel between port 7's first bank and tile 7 kept
+# 86 to 280 shorts after one call in four runs.
+for {set call 1} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+  puts "route_eco: [detailed_route_num_drvs] routing violations left, routing again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "route_eco: [detailed_route_num_drvs] routing violations before the repair"
+
 # Extract the wires and read them back at each corner, since the timer sees
 # only what is read as parasitics
 define_process_corner -ext_model_index 0 X
