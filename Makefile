@@ -49,10 +49,44 @@ ci-layout:
 	$(MAKE) ci-tile
 	$(MAKE) ci-top
 
-# Four-state reset simulation, seen to fail once
+# Four-state reset simulation, and the bench's inner checks, each seen to fail once
 ci-checks:
 	$(MAKE) reset-check
 	$(MAKE) reset-check-fails
+	$(MAKE) bench-checks
+	$(MAKE) bench-checks-fails
+
+# The sign-off bench sees only the engine's ports, so the checks that reach
+# inside it (the quiet window of every region end and the SRAMs' idle runs
+# in the virus) run here, on every bench test in the simulator
+BENCH_TESTS := $(patsubst +test=%,%,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/evt_top.json'))['bench']['plusargs']))"))
+BENCH_CHECKS := build/bench_checks
+.PHONY: bench-checks bench-checks-fails
+bench-checks: $(SIM_BUILD)/files.f
+	@mkdir -p $(BENCH_CHECKS); failed=""; \
+	for test in $(BENCH_TESTS); do \
+	    $(call sim_run,$(SIM_BUILD)/files.f,evt_top_tb,+test=$$test +seed=1) > $(BENCH_CHECKS)/$$test.log 2>&1; \
+	    if grep -q "^BENCH PASS" $(BENCH_CHECKS)/$$test.log; then echo "bench-checks: $$test passes"; \
+	    else echo "bench-checks: $$test FAILS"; tail -5 $(BENCH_CHECKS)/$$test.log; failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-checks: failed:$$failed"; exit 1; fi
+
+# Each inner check must fail when its limit is set too tight: a quiet window
+# one cycle longer than the scheduler's, and an SRAM idle limit of 40 cycles
+bench-checks-fails: $(SIM_BUILD)/files.f
+	@mkdir -p $(BENCH_CHECKS)/cases
+	@if $(call sim_run,$(SIM_BUILD)/files.f,evt_top_tb,+test=hazards +seed=1 +quiet_window=5) \
+	    > $(BENCH_CHECKS)/cases/quiet_window.log 2>&1 && grep -q "^BENCH PASS" $(BENCH_CHECKS)/cases/quiet_window.log; then \
+	    echo "bench-checks-fails: the quiet-window check passed a window of five cycles"; exit 1; fi
+	@grep -q "quiet" $(BENCH_CHECKS)/cases/quiet_window.log \
+	    || { tail -5 $(BENCH_CHECKS)/cases/quiet_window.log; echo "bench-checks-fails: failed, but not on the quiet window"; exit 1; }
+	@echo "bench-checks-fails: the quiet-window check fails on a five-cycle window, as expected"
+	@if $(call sim_run,$(SIM_BUILD)/files.f,evt_top_tb,+test=virus +seed=1 +sram_idle_limit=40) \
+	    > $(BENCH_CHECKS)/cases/sram_idle.log 2>&1 && grep -q "^BENCH PASS" $(BENCH_CHECKS)/cases/sram_idle.log; then \
+	    echo "bench-checks-fails: the SRAM idle check passed a limit of 40 cycles"; exit 1; fi
+	@grep -q "idle for" $(BENCH_CHECKS)/cases/sram_idle.log \
+	    || { tail -5 $(BENCH_CHECKS)/cases/sram_idle.log; echo "bench-checks-fails: failed, but not on an idle SRAM"; exit 1; }
+	@echo "bench-checks-fails: the SRAM idle check fails at a limit of 40 cycles, as expected"
 
 # Tile through global placement, its checks and its early sign-off
 ci-tile:
