@@ -6,10 +6,11 @@ hardened ``evt_tile``. You place 48 copies on the die under the flip-chip bump a
 the bumps above it and connect its host port, configuration ring, clocks, resets and scan chains.
 Ports and registers are described in Interfaces and registers.
 
-Every figure below names the run that measured it, and the runs are recorded in ``runs/``.
-tile-route-c and top-route-d are the latest recorded runs of the tile and the top, and "drop maps" is
-the record of the static drop maps of both levels, made on those two layouts. A figure from an
-earlier run is marked as older, and will be replaced once the run that it stands for is repeated.
+Every figure below names the run that measured it, and the runs are recorded in ``runs/``. The
+closing run (``make signoff`` at commit ``2f4d7cc``, closure record) is the latest of both levels, and
+"drop maps" is the record of the static drop maps, whose closing-run section was made on its layouts.
+tile-route-c and top-route-d are the runs before it; a figure from them or from an earlier run is
+marked with its run, and the outline and pins did not change between them.
 
 Outline and pins
 ----------------
@@ -78,17 +79,15 @@ each run's power over its active step, at TT and 0.70 V.
 ======= ====== ============ ==================== ==================== ===============================
 Level   Share  Power, virus Virus, 1.25x         Sustained, 1.25x     Run
 ======= ====== ============ ==================== ==================== ===============================
-Top     2.25%  225.9 mW     VDD 2.341% (misses), VDD 2.216%,          top-route-d, drop maps
-                            VSS 2.095%           VSS 1.978%
-Tile    0.75%  6.823 mW     VDD 0.435%,          VDD 0.472%,          tile-route-c, drop maps
-                            VSS 0.424%           VSS 0.420%
+Top     2.25%  213.0 mW     VDD 1.343%,          VDD 1.333%,          closing run, drop maps
+                            VSS 1.392%           VSS 1.384%
+Tile    0.75%  5.964 mW     VDD 0.386%,          VDD 0.376%,          closing run, drop maps
+                            VSS 0.455%           VSS 0.423%
 ======= ====== ============ ==================== ==================== ===============================
 
-The sustained run takes 191.7 mW at the top and 3.507 mW in a tile. The top's VDD misses its share
-at the north edge above port 0's queue, beyond the last bump row, and the miss stands in the pending
-list. Sign-off's own drop check reads 1.60% VDD and 1.51% VSS on top-route-d at 1.0 times, because it
-counts power over the whole bench run, and it ran before the SRAMs' added 16.4 mW entered its
-configuration.
+The sustained run takes 191.9 mW at the top and 3.455 mW in a tile. Sign-off's own drop check, over the
+virus step at 1.0 times, reads 1.19% at the top and 0.360% in the tile (closing run). The maps and
+their worst points are in the record of the drop maps.
 
 Clocks
 ------
@@ -101,36 +100,34 @@ insertion, to put neighbouring copies' port registers on one edge.
 ============================================ ====================== ==================================
 Insertion delay of ``clk`` at SS             Figure                 Run
 ============================================ ====================== ==================================
-Top, mean over all its registers             520.8 ps               top-route-d, sign-off, with the
+Top, mean over all its registers             532.2 ps               closing run, sign-off, with the
                                                                     port's BUFx4 driver
-Top, mean over its 259 port registers        567.7 ps (552.9 to     top-route-d, tree builder's
-                                             588.7)                 report before routing
-Tile, mean over its registers                234.1 ps               tile-route-c, from its ``clk`` pin
+Tile, mean over its registers                239.1 ps               closing run, sign-off, with the
+                                                                    port's driver
+Tile, from its ``clk`` pin                   215.8 ps               closing run, tile's views
 ============================================ ====================== ==================================
 
-The tile's insertion is 126.7 ps at FF (tile-route-c) and 166.4 ps at TT (tile-route-b, older). The
-top's insertion at TT and FF is not recorded. The timing views carry it at every corner as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, and ``make views`` prints each
-corner's mean in ``build/views/evt_top/liberty_CORNER.log``.
+At TT and FF the top's mean insertion is 391.1 and 309.3 ps, and the tile's 167.1 and 127.4 ps
+(closing run, sign-off). The timing views carry it at every corner as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``.
 
 Inside the top, the SRAM and tile clock pins are clocked ahead of the registers that drive them. The
 built advance misses the plan, and the miss stands in the pending list. Sign-off timing meets at every
 corner with the clocks as built.
 
 ============== ==================================== ======================================
-Clock pins     Planned advance                      Built, top-route-d
+Clock pins     Planned advance                      Built, closing run
 ============== ==================================== ======================================
-30 SRAMs       55 ps at SS, 25 to 30 ps at FF       -14.8 to +40 ps at SS
-Tiles 2 to 7   234.1 ps, the tile's SS insertion    within 40 ps of the plan
-Tiles 0 and 1  234.1 ps                             116.6 and 117.1 ps
+30 SRAMs       55 ps at SS, 25 to 30 ps at FF       -30.3 to +67.4 ps at SS
+Tiles          215.8 ps, the tile's SS insertion    188.8 to 198.5 ps
 ============== ==================================== ======================================
 
 ===== ================================================= ===================== ========================
 Level Port registers                                    Spread from the mean  Run
 ===== ================================================= ===================== ========================
-Top   all                                               within 18.4 ps        top-route-d, sign-off
-Top   those on one SRAM's port, against a bound of 20   up to 76.3 ps         top-route-d, own check
-Tile  all                                               within 18.8 ps        tile-route-b, older
+Top   host port, against 5% of the period (45.5 ps)     up to 50.6 ps (open)  closing run, sign-off
+Top   those on one SRAM's port, against a bound of 20   up to 61.0 ps         closing run, own check
+Tile  all                                               within 27.7 ps        closing run, sign-off
 ===== ================================================= ===================== ========================
 
 Resets

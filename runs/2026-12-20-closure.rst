@@ -67,10 +67,20 @@ centre macro and the other queue side by side; the vertical demand eased, but th
 sensitivity banks blocked the wires that cross the spine between the bank rows, and horizontal
 overflow rose on M6. Run H spread the cells and let the placer swell them where routes crowd; the
 cells then filled the channels beside the tiles' pin edges, and global routing failed beside tile 1.
-Runs E and G went back to the committed settings. Run D's and run E's detailed routing ended with no
-violations all the same, so the overflow is left open: the spine's centre carries the wires between
-the shared logic and all eight ports, and only a wider spine, which the locked outline does not allow,
-or fewer wires across it would remove it.
+Runs G and H went back to the committed settings, and run E's strap change stayed. Run D's and run
+E's detailed routing ended with no violations all the same, so the overflow is left open: the spine's
+centre carries the wires between the shared logic and all eight ports, and only a wider spine, which
+the locked outline does not allow, or fewer wires across it would remove it.
+
+With the denser M8 and the new netlists, the tightest area moved to the channel between port 7's first
+bank and tile 7 (x 190 to 200 um, y 20 to 66 um), and there the detailed router stopped with shorts in
+four runs: 152 in run I7, 102 and 201 in the first two closing runs (A and B) and 280 in run J. The
+router's own diagnosis named the wires over ``u_port_7.u_bank_0.u_macro`` and the supply straps that
+cross the bank. Cutting the channel's vertical capacity for global routing only moved the overflow
+into the channel (30,035 tracks over in run J3). Two changes then went in. The hook after routing
+calls the router again from the wires left, which took run J from 280 to 53 shorts in two calls, and
+the top's M6 straps, which cross every bank, stand 8.64 um apart instead of 4.32 um. The third closing
+run routed with no violations in the first call.
 
 Macro clock arrivals
 --------------------
@@ -107,4 +117,59 @@ takes effect only in an update region, which opens after the engine has drained.
 Closing run
 -----------
 
-To be written from the run's verdicts.
+``make signoff`` ran once from a fresh checkout of commit ``2f4d7cc`` with an empty build folder, at
+eight threads, and took 129 minutes. The two earlier closing runs (A at ``46dfda6`` and B at
+``0ff19f0``) stopped in the top's detailed routing, as told above. Run C built both levels to GDS,
+signed off the tile and ran every own check. Its top sign-off was killed by the kernel when a release
+run of the top beside it took the machine's memory (two sign-off processes of about 14 GB each), so the
+same command, ``signoff run signoff/evt_top.toml --record``, ran again alone on the same build (85
+minutes at twelve threads). Both sign-offs recorded their figures in ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS evt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS evt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
+    FAIL  crossings    7 of 8 items passed
+            fail reset/rst_n: ring_rst_n to u_reset_ring.stage_1: stage 1 of 2 (u_reset_ring.stage_1) must
+            feed one flip-flop of its own clock and nothing else, and feeds scan_out[8], u_reset_ring.stage_2
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.05058 ns (at most 0.04545), u_host.beat_data[72]$_DFFE_PP_/CLK at
+            0.5828, mean 0.5322; 2 of 273 port registers over
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF FAIL evt_top (not signed off): 27 passed; failed: crossings, clocks
+
+The top misses two items. Scan chain 8 ends at the first stage of the top's ring reset synchronizer,
+which then drives ``scan_out[8]`` beside its second stage; the chain is stitched in placement order
+after the tiles' ring chains, and in run D that stage happened to lie inside the chain, ahead of its
+second stage. The stitch must keep each synchronizer's first stage directly ahead of its second. Two of
+the host port's 273 registers reach 50.6 ps from their mean clock arrival against 45.5 ps, at the leaves
+of the stock tree. Both are open, and stand in ``signoff/pending``; neither was found before the
+closing run, because runs E to J stopped at routing. The release run of the top was not repeated.
+
+================================= ==================== ====================
+Figure                            Run D                Closing run
+================================= ==================== ====================
+Tile setup at SS, hold at FF      +30.9, +14.5 ps      +28.1, +14.6 ps
+Tile drop (sign-off, virus step)  0.139% (whole run)   0.360%
+Tile outline                      7,446.9 um2          7,446.9 um2
+Top setup at SS, hold at FF       +6.8, +11.3 ps       +9.4, +10.3 ps
+Top drop (sign-off, virus step)   1.60% (whole run)    1.19%
+Top drop map, virus, 1.25 times   2.341%               1.343%
+Top power, virus                  159.7 mW             214.5 mW (step only)
+Top outline                       140,320 um2          140,320 um2
+Flat timing, SS                   -219.5 ps            +0.4 ps
+Global routing, tracks over       3,283                980
+Detailed routing violations       0                    0
+Virus rate                        3.511                3.966
+Tiles' clock advance (215.8 ps)   80 to 117 ps         188.8 to 198.5 ps
+SRAMs' clock advance (55 ps)      -14.8 to +40 ps      -30.3 to +67.4 ps
+Top sign-off                      OPEN (size)          FAIL (crossings, clocks)
+================================= ==================== ====================
+
+The project's own checks of the closing run all pass but the macro clock check: flat timing at SS and
+FF in both modes, scan shift through both final levels, the outline, channels and pins, the SLVT
+share, the latencies and the reset simulation, the drop maps and the SRAM power check, each with its
+failing case. ``make views`` then wrote every hand-off view of both levels from the same build in 3.4
+minutes.

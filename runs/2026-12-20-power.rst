@@ -4,7 +4,8 @@ Static drop maps and SRAM power
 These maps judge each level's static drop at 1.25 times the power of the power virus (bench
 ``test=virus``) and of the sustained run (``test=workload``), against the level's share of the 3% limit
 (Power grid section of the specification): 0.75% inside a tile and 2.25% from the bumps to the tiles'
-pins. The tile is the final layout of tile-route-c, the top that of top-route-d. You run them with
+pins. The first maps below are those of tile-route-c and top-route-d; the section Closing run gives the
+maps of the closed layouts, which the pictures show. You run them with
 ``make power-maps``, and ``make tile-ir-fails top-sram-check-fails`` shows each check failing on a bad
 input.
 
@@ -30,13 +31,6 @@ Top, virus                225.9 mW     2.341% (16.39 mV)   2.095% (14.67 mV)   f
 Top, sustained            191.7 mW     2.216% (15.51 mV)   1.978% (13.85 mV)   pass
 ========================= ============ =================== =================== ========
 
-.. image:: images/evt_top_virus_ir.png
-   :alt: Static drop of the top in the virus step, VDD and VSS side by side
-   :width: 320
-
-.. image:: images/evt_tile_virus_ir.png
-   :alt: Static drop of the tile in the virus step, VDD and VSS side by side
-   :width: 240
 
 The tile's worst points are clock leaf buffers beside the pin band on the east edge. The top's VDD is
 worst at the north edge above port 0's queue (116.4, 487.8) um, about 45 um from the nearest VDD bumps
@@ -75,3 +69,34 @@ Not run
 There is no failing case for the top's drop check, which is the same script as the tile's. The top's
 whole sign-off of top-route-d ran before the SRAM key was added, so its power and drop figures (159.7 mW,
 1.60%) leave out those 16.4 mW.
+
+Closing run
+-----------
+
+The closing run (``make signoff`` from a fresh checkout, closure record) made the maps again on the
+closed layouts: the top with its bump array centred and M8 and M9 filled, the new power virus, and the
+SRAMs' added power. The activity is counted over the virus step from 4,724.5 to 20,273 ns and over the
+sustained step from 11,215.2 to 14,754.9 ns.
+
+========================= ============ =================== =================== ========
+Level, run                Power (1.0)  VDD at 1.25 times   VSS at 1.25 times   Verdict
+========================= ============ =================== =================== ========
+Tile, virus               5.964 mW     0.386% (2.70 mV)    0.455% (3.19 mV)    pass
+Tile, sustained           3.455 mW     0.376% (2.63 mV)    0.423% (2.96 mV)    pass
+Top, virus                213.0 mW     1.343% (9.40 mV)    1.392% (9.74 mV)    pass
+Top, sustained            191.9 mW     1.333% (9.33 mV)    1.384% (9.69 mV)    pass
+========================= ============ =================== =================== ========
+
+The top's VDD is now worst at a buffer in the spine at (108.8, 371.3) um and its VSS at port 0's
+queue (116.4, 487.4) um, at 1.07% and 1.11% of the supply at 1.0 times against 1.8%. The tile's
+worst points are still clock leaf buffers beside the pin band. The SRAM check passes with the same
+added power (each 256x128 bank 3.090 to 3.149 mW in the run, 0.910 mW short of 4 mW at most), and
+``tile-ir-fails`` and ``top-sram-check-fails`` fail on their bad inputs, as before.
+
+.. image:: images/evt_top_virus_ir.png
+   :alt: Static drop of the top in the virus step, VDD and VSS side by side
+   :width: 320
+
+.. image:: images/evt_tile_virus_ir.png
+   :alt: Static drop of the tile in the virus step, VDD and VSS side by side
+   :width: 240

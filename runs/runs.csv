@@ -36,3 +36,13 @@ top-route-a,evt_top,global route failed,not run,not run,not run,29905,not run,no
 top-route-b,evt_top,sign-off trial,-177.10,-23600,-62.36,16388,0,not run,2026-12-20-top-route.rst
 top-route-c,evt_top,detailed route,not run,not run,not run,2986,0,not run,2026-12-20-top-route.rst
 top-route-d,evt_top,sign-off,6.83,0,11.30,3283,0,26438,2026-12-20-top-route.rst
+top-route-e,evt_top,detailed route,-0.0,-0.0,9.4,3587,0,not run,2026-12-20-closure.rst
+top-route-g,evt_top,global route,not run,not run,not run,5499,not run,not run,2026-12-20-closure.rst
+top-route-h,evt_top,global route failed,not run,not run,not run,22968,not run,not run,2026-12-20-closure.rst
+top-route-i,evt_top,detailed route,-115.2,-6828.6,8.5,2296,0,not run,2026-12-20-closure.rst
+top-route-i7,evt_top,detailed route failed,not run,not run,not run,1812,152,not run,2026-12-20-closure.rst
+top-route-j,evt_top,detailed route failed,not run,not run,not run,1205,53,not run,2026-12-20-closure.rst
+top-closing-a,evt_top,detailed route failed,not run,not run,not run,1349,102,not run,2026-12-20-closure.rst
+top-closing-b,evt_top,detailed route failed,not run,not run,not run,not run,201,not run,2026-12-20-closure.rst
+tile-closing-c,evt_tile,sign-off,28.08,0,14.58,0,0,4596,2026-12-20-closure.rst
+top-closing-c,evt_top,sign-off,9.35,0,10.33,980,0,26488,2026-12-20-closure.rst
