@@ -199,6 +199,10 @@ foreach entry $hung {
     $mean [expr {$mean - $advance}] $late [[$tap_iterm getNet] getName]]
 }
 
+# Bring the port registers that the tree left far from their mean onto
+# nearby leaves
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Stitch the top's scan chains behind the finished tree, then buffer the
 # scan enable, which now reaches every top flop
 source [file join [file dirname [info script]] scan_stitch.tcl]

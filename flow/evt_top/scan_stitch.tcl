@@ -52,20 +52,31 @@ proc scan_clock_port {net} {
   return $port
 }
 
-# Follow a net through one buffer or inverter that is its only load
-proc scan_through_one_gate {net} {
-  set loads [scan_loads $net]
-  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-    return $net
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
-    return $net
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
+# Follow a net through up to a number of gates that are each its only load,
+# as synthesis and the repairs before the tree leave them between two stages:
+# buffers and inverters, and with any_gate also a synchronous reset's gate
+proc scan_through_gates {net depth_limit any_gate} {
+  for {set depth 0} {$depth < $depth_limit} {incr depth} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return $net
     }
+    set inst [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE" || [regexp {^(ICG|DHL|DLL|TIE)} [$master getName]] ||
+        (!$any_gate && ![regexp {^(BUF|INV)x} [$master getName]])} {
+      return $net
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return $net
+    }
+    set net $next
   }
   return $net
 }
@@ -378,7 +389,13 @@ proc scan_stitch_top {} {
   foreach inst $open_flops {
     set out [[$inst findITerm QN] getNet]
     if {$out eq "NULL"} continue
-    set net [scan_through_one_gate $out]
+    # A synchronizer's first stage is followed as far as its second; other
+    # flops through one gate only, so that the chains keep to placement order
+    if {[string match *stage_1* [$inst getName]]} {
+      set net [scan_through_gates $out 8 1]
+    } else {
+      set net [scan_through_gates $out 1 0]
+    }
     set loads [scan_loads $net]
     if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
     set load [lindex $loads 0]
@@ -413,6 +430,27 @@ proc scan_stitch_top {} {
     error "scan_stitch: [expr {[llength $open_flops] - $placed}] flops are in a loop of stages"
   }
   puts "scan_stitch: [dict size $::scan_next_stage] stage links kept in order"
+
+  # Every synchronizer's first stage must lead straight into its second, so
+  # that no chain ends on it and its output feeds its own second stage only
+  set open_names [dict create]
+  foreach inst $open_flops {
+    dict set open_names [$inst getName] $inst
+  }
+  set synchronizers 0
+  dict for {name inst} $open_names {
+    if {![string match *stage_1* $name]} continue
+    set partner_name [string map {stage_1 stage_2} $name]
+    if {![dict exists $open_names $partner_name]} {
+      error "scan_stitch: no scan flop $partner_name after $name"
+    }
+    if {![dict exists $::scan_next_stage $inst] ||
+        [dict get $::scan_next_stage $inst] ne [dict get $open_names $partner_name]} {
+      error "scan_stitch: $name is not linked to $partner_name"
+    }
+    incr synchronizers
+  }
+  puts "scan_stitch: $synchronizers synchronizer first stages lead into their second stages"
 
   # Split the shared logic into three chains of even length along its longer side
   set shared [dict get $segments shared]
