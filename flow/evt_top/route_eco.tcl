@@ -35,65 +35,82 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Note each cell's master and place, to find what the repair touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# One round of repair on the extracted wires: repair, legalize only the new
+# and resized cells, take the wires off their nets and route those again
+proc eco_round {setup_args} {
+  set block [ord::get_db_block]
 
-# Repair with the routes kept in the global router's view
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -few_cells -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 8 -verbose
-
-# Legalize the new and resized cells around the others, which stay put
-set touched {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend touched $inst
+  # Note each cell's master and place, to find what the repair touched
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Take the wires off every net of a touched or moved cell
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  # Repair with the routes kept in the global router's view
+  set_dont_use $::env(DONT_USE_CELLS)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 {*}$setup_args -verbose
+  repair_timing -hold -hold_margin 8 -verbose
+
+  # Legalize the new and resized cells around the others, which stay put
+  set touched {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend touched $inst
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "route_eco: [llength $touched] cells new or resized, [dict size $nets] nets to route again"
 
-# Route the changed nets
-global_route -end_incremental
-detailed_route {*}$::all_args
+  # Take the wires off every net of a touched or moved cell
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route_eco: [llength $touched] cells new or resized, [dict size $nets] nets to route again"
+
+  # Route the changed nets
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  eco_extract
+}
+
+# The first round changes few cells. Where setup is still short on the new
+# wires, a second round repairs without that limit: the first round of the
+# closing run of release 1.0 left one read path of a walker's sensitivity
+# bank 10 ps short.
+eco_round {-few_cells -skip_last_gasp}
+set setup_slack [sta::worst_slack -max]
+puts [format "route_eco: worst setup slack %.1f ps after the first round" $setup_slack]
+if {$setup_slack < 0} {
+  eco_round {}
+}
 
 # Judge the result on the new wires
-eco_extract
 puts "route_eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
