@@ -169,22 +169,27 @@ top-flat-timing-fails:
 	    echo "top-flat-timing-fails: FAIL the check passed a hold miss inside u_tile_3"; exit 1; fi
 	@$(call targets_fails,top-flat-timing,$(FLAT_CASE)/FF_func.log,FAIL FF func: hold slack -[0-9.]+ ps inside u_tile_3$$,the hold miss inside u_tile_3)
 
-# Clock pins of the top's tiles and SRAMs against their port registers (every
-# register whose paths meet the macro's pins), at SS. The SRAMs' inputs keep
-# 45 ps of hold when the SRAM is clocked 55 ps before its registers (50 ps of
-# hold against a clock-to-output of about 40 ps), and 37 ps after the 8 ps
-# hold uncertainty. That margin is shared as 20 ps for a register launching
-# early or late of its port's mean and 15 ps for a clock pin landing late of
-# its plan. The flow taps each macro clock pin where the tree arrives no later
-# than the target, so a pin may land up to one tree stage early (25 to 48 ps
-# at SS). Tiles keep the same window about the routed tile's insertion delay
-# from its clk pin, the mean over its registers from which its port budgets
-# count. The host and ring port registers are reported, and sign-off judges them.
+# Clock pins of the top's tiles and SRAMs against the paths that they time.
+# Each pin's advance over its port registers (every register whose paths meet
+# the macro's pins) is measured at SS; the paths into and out of the macro at
+# SS (setup) and FF (hold) give how far the pin could move later or earlier,
+# and every pin must lie inside that window, with no negative room on either
+# side (the specification's section on the clock tree). The planned advances,
+# 55 ps for an SRAM and the routed tile's insertion from its clk pin for a
+# tile, are printed beside the window and not judged. The host and ring port
+# registers are reported, and sign-off judges them.
 PORT_CLOCKS_BUILD := $(TARGETS_BUILD)/port_clocks
 PORT_CLOCKS_LINES := ^(port_clocks|tile_clock|FAIL|  )
-PORT_CLOCKS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_VT="$(TOP_VT)" CLOCK_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
-    CLOCK_SPEF=$(TOP_FINAL).spef CLOCK_SDC=$(TOP_SDC) CLOCK_SRAM_ADVANCE=55 CLOCK_ADVANCE_BELOW=15 \
-    CLOCK_ADVANCE_ABOVE=50 CLOCK_OFFSET_LIMIT=20 $(PNR_BATCH) $(TARGETS_SCRIPTS)/port_clocks.tcl
+PORT_CLOCKS_FAST_LIBS := $(TARGETS_SRAM_LIBS) $(TOP_TILE_VIEWS)/evt_tile_fast.lib
+PORT_CLOCKS_MARGIN := 0
+PORT_CLOCKS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_VT="$(TOP_VT)" CLOCK_SPEF=$(TOP_FINAL).spef CLOCK_SDC=$(TOP_SDC) \
+    $(PNR_BATCH) $(TARGETS_SCRIPTS)/port_clocks.tcl
+# $(call port_clocks_run,database,folder): time the macro clock pins at SS and
+# at FF, each in a session of its own, then judge them against their paths
+port_clocks_run = { CLOCK_CORNER=SS CLOCK_MACRO_LIBS="$(TOP_MACRO_LIBS)" CLOCK_ODB=$(1) CLOCK_OUTPUT=$(2)/ss.txt \
+    $(PORT_CLOCKS_RUN) && CLOCK_CORNER=FF CLOCK_MACRO_LIBS="$(PORT_CLOCKS_FAST_LIBS)" CLOCK_ODB=$(1) \
+    CLOCK_OUTPUT=$(2)/ff.txt $(PORT_CLOCKS_RUN) && tclsh $(TARGETS_SCRIPTS)/port_clocks_judge.tcl $(2)/ss.txt $(2)/ff.txt \
+    55 $$(cat $(PORT_CLOCKS_BUILD)/tile_insertion.txt) $(PORT_CLOCKS_MARGIN); }
 
 $(PORT_CLOCKS_BUILD)/tile_insertion.txt: $(TILE_FINAL).odb $(TILE_FINAL).spef $(TARGETS_SCRIPTS)/tile_clock.tcl
 	@mkdir -p $(@D)
@@ -194,27 +199,25 @@ $(PORT_CLOCKS_BUILD)/tile_insertion.txt: $(TILE_FINAL).odb $(TILE_FINAL).spef $(
 	    || { rm -f $@; exit 1; }
 
 top-port-clocks:
-	@$(call targets_need,top-port-clocks,$(TILE_FINAL).odb $(TILE_FINAL).spef $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_MACRO_LIBS))
+	@$(call targets_need,top-port-clocks,$(TILE_FINAL).odb $(TILE_FINAL).spef $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_MACRO_LIBS) $(PORT_CLOCKS_FAST_LIBS))
 	@$(TARGETS_MAKE) $(PORT_CLOCKS_BUILD)/tile_insertion.txt
-	@$(call targets_check,top-port-clocks,$(PORT_CLOCKS_BUILD)/check.log,CLOCK_ODB=$(TOP_FINAL).odb \
-	    CLOCK_TILE_ADVANCE=$$(cat $(PORT_CLOCKS_BUILD)/tile_insertion.txt) $(PORT_CLOCKS_RUN),$(PORT_CLOCKS_LINES))
+	@$(call targets_check,top-port-clocks,$(PORT_CLOCKS_BUILD)/check.log,$(call port_clocks_run,$(TOP_FINAL).odb,$(PORT_CLOCKS_BUILD)),$(PORT_CLOCKS_LINES))
 
-# The check must fail on the routed top with one 256x128 bank clocked from the
-# leaf net of its latest register, so that its clock pin lags its registers
-PORT_CLOCKS_CASE := $(PORT_CLOCKS_BUILD)/cases/sram_clock_on_leaf
+# The check must fail on the routed top with one 256x128 bank clocked behind
+# a chain of buffers, so that its clock pin lags its registers and the hold of
+# the paths into it fails at FF
+PORT_CLOCKS_CASE := $(PORT_CLOCKS_BUILD)/cases/sram_clock_late
 top-port-clocks-fails:
-	@$(call targets_need,top-port-clocks-fails,$(TILE_FINAL).odb $(TILE_FINAL).spef $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_MACRO_LIBS))
+	@$(call targets_need,top-port-clocks-fails,$(TILE_FINAL).odb $(TILE_FINAL).spef $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_MACRO_LIBS) $(PORT_CLOCKS_FAST_LIBS))
 	@$(TARGETS_MAKE) $(PORT_CLOCKS_BUILD)/tile_insertion.txt
 	@mkdir -p $(PORT_CLOCKS_CASE)
-	PLATFORM_DIR=$(PLATFORM_DIR) CASE_VT="$(TOP_VT)" CASE_MACRO_LIBS="$(TOP_MACRO_LIBS)" CASE_INPUT=$(TOP_FINAL).odb \
-	    CASE_SPEF=$(TOP_FINAL).spef CASE_SDC=$(TOP_SDC) CASE_OUTPUT=$(PORT_CLOCKS_CASE)/6_final.odb $(PNR_BATCH) $(TARGETS_CASES)/sram_clock_on_leaf/edit.tcl \
+	CASE_INPUT=$(TOP_FINAL).odb CASE_OUTPUT=$(PORT_CLOCKS_CASE)/6_final.odb $(PNR_BATCH) $(TARGETS_CASES)/sram_clock_late/edit.tcl \
 	    > $(PORT_CLOCKS_CASE)/edit.log 2>&1 || { tail -5 $(PORT_CLOCKS_CASE)/edit.log; exit 1; }
 	@grep "^case:" $(PORT_CLOCKS_CASE)/edit.log
-	@if $(call targets_check,top-port-clocks,$(PORT_CLOCKS_CASE)/check.log,CLOCK_ODB=$(PORT_CLOCKS_CASE)/6_final.odb \
-	    CLOCK_TILE_ADVANCE=$$(cat $(PORT_CLOCKS_BUILD)/tile_insertion.txt) $(PORT_CLOCKS_RUN),$(PORT_CLOCKS_LINES)); then \
-	    echo "top-port-clocks-fails: FAIL the check passed an SRAM clocked with its registers"; exit 1; fi
+	@if $(call targets_check,top-port-clocks,$(PORT_CLOCKS_CASE)/check.log,$(call port_clocks_run,$(PORT_CLOCKS_CASE)/6_final.odb,$(PORT_CLOCKS_CASE)),$(PORT_CLOCKS_LINES)); then \
+	    echo "top-port-clocks-fails: FAIL the check passed an SRAM clocked behind its registers"; exit 1; fi
 	@sram=$$(sed -n 's/^case: \([^ ]*\)\/clk moved.*/\1/p' $(PORT_CLOCKS_CASE)/edit.log); \
-	$(call targets_fails,top-port-clocks,$(PORT_CLOCKS_CASE)/check.log,^FAIL: $$sram/clk leads its registers by -[0-9.]+ ps,the SRAM clock pin behind its registers)
+	$(call targets_fails,top-port-clocks,$(PORT_CLOCKS_CASE)/check.log,^FAIL: $$sram/clk leads its registers by .* leaves -[0-9.]+ ps of room later,the SRAM clock pin behind its registers)
 
 # Tile latency and wake-up loop from the engine's latency bench
 LATENCY_BUILD := $(TARGETS_BUILD)/latency

@@ -1,39 +1,35 @@
-# Clock arrival at the top's port registers and macro clock pins
+# Clock arrival at the top's macro clock pins and the room that their paths
+# leave, at one corner
+#
+# Run once at SS and once at FF, each in a session of its own, with the
+# routed top and its parasitics. For every tile and SRAM clock pin it writes
+# one line to CLOCK_OUTPUT: the pin's arrival, the mean arrival of the
+# registers on its data pins, the advance (that mean less the pin's arrival),
+# the largest offset of one of those registers from their mean, and the worst
+# setup and hold slack of the paths into the macro's data inputs and out of
+# its data outputs. port_clocks_judge.tcl judges the two corners together.
 
-# Load the slow corner, the macros' views and the routed top with its parasitics
+# Load the corner's cells, the macros' views and the routed top
+set corner $::env(CLOCK_CORNER)
+if {$corner ni {SS FF}} {
+    error "port_clocks: corner $corner, expected SS or FF"
+}
 set platform $::env(PLATFORM_DIR)
 foreach vt $::env(CLOCK_VT) {
-    foreach lib [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*] *_250407.lib*] {
+    foreach lib [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*] *_250407.lib*] {
         read_liberty $lib
     }
 }
 foreach lib $::env(CLOCK_MACRO_LIBS) {
     read_liberty $lib
 }
-puts "port_clocks: reading $::env(CLOCK_ODB)"
+puts "port_clocks: reading $::env(CLOCK_ODB) at $corner"
 read_db $::env(CLOCK_ODB)
 read_spef $::env(CLOCK_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-
-# Read the planned advances and bounds
-set tile_advance $::env(CLOCK_TILE_ADVANCE)
-set sram_advance $::env(CLOCK_SRAM_ADVANCE)
-set late_limit $::env(CLOCK_ADVANCE_BELOW)
-set early_limit $::env(CLOCK_ADVANCE_ABOVE)
-set offset_limit $::env(CLOCK_OFFSET_LIMIT)
-puts "port_clocks: a tile's clk pin is planned to lead its port registers by $tile_advance ps and an SRAM's clock pin\
-    its registers by $sram_advance ps, from $late_limit ps less to $early_limit ps more; each port's\
-    registers lie within $offset_limit ps of their mean"
-
-set failures 0
-proc fail {text} {
-    global failures
-    puts "FAIL: $text"
-    incr failures
-}
 
 # Rising arrival of a clock at a pin, midway between early and late, in ps, or "" if none
 proc pin_arrival {pin {clock clk}} {
@@ -83,6 +79,19 @@ proc spread {times} {
     return [list $mean $offset]
 }
 
+# Worst slack of a property over a list of pins, or "" where no path is timed
+proc worst_slack {pins property} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 # List each macro's clock pins and the data pins that they time
 set macro_ports {
     evt_tile           {clk {op_* res_* upd_*}}
@@ -91,45 +100,44 @@ set macro_ports {
     fakeregfile_128x64 {rclk {raddr_in* ren_in rdata_out*} wclk {waddr_in* wen_in wmask_in* wdata_in*}}
 }
 
-# Judge each macro clock pin against its port registers
-puts [format "  %-44s %8s %9s %8s %8s %6s" "clock pin" arrival registers mean advance offset]
+set failures 0
+set output [open $::env(CLOCK_OUTPUT) w]
+puts $output "# pin master arrival registers mean advance offset setup_in setup_out hold_in hold_out (ps, $corner)"
+puts [format "  %-40s %8s %5s %8s %8s %6s %9s %9s %9s %9s" "clock pin" arrival regs mean advance offset \
+    setup_in setup_out hold_in hold_out]
 set judged 0
-set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $macro_ports $master]} continue
-    dict incr masters $master
     set name [$inst getName]
-    set planned [expr {$master eq "evt_tile" ? $tile_advance : $sram_advance}]
     dict for {clock_pin patterns} [dict get $macro_ports $master] {
         set label $name/$clock_pin
         set pins {}
         foreach pattern $patterns {
             lappend pins {*}[get_pins -quiet $name/$pattern]
         }
+        set inputs [get_pins -quiet $pins -filter "direction == input"]
+        set outputs [get_pins -quiet $pins -filter "direction == output"]
         set arrival [pin_arrival [get_pins $label]]
         set found [port_registers $pins]
         if {$arrival eq "" || ![llength $found]} {
-            fail "$label: [expr {$arrival eq "" ? "no clk arrival at the pin" : "no clk register on its [llength $pins] pins"}]"
+            puts "FAIL: $label: [expr {$arrival eq "" ? "no clk arrival at the pin" : "no clk register on its [llength $pins] pins"}]"
+            incr failures
             continue
         }
         lassign [spread [dict values $found]] mean offset
         set advance [expr {$mean - $arrival}]
-        puts [format "  %-44s %8.1f %9d %8.1f %8.1f %6.1f" $label $arrival [dict size $found] $mean $advance $offset]
+        set slacks [list [worst_slack $inputs slack_max] [worst_slack $outputs slack_max] \
+            [worst_slack $inputs slack_min] [worst_slack $outputs slack_min]]
+        set shown [lmap slack $slacks {expr {$slack eq "" ? "-" : [format %.1f $slack]}}]
+        puts [format "  %-40s %8.1f %5d %8.1f %8.1f %6.1f %9s %9s %9s %9s" $label $arrival [dict size $found] \
+            $mean $advance $offset {*}$shown]
+        puts $output [join [list $label $master [format %.2f $arrival] [dict size $found] [format %.2f $mean] \
+            [format %.2f $advance] [format %.2f $offset] {*}$shown] " "]
         incr judged
-        if {$advance < $planned - $late_limit || $advance > $planned + $early_limit} {
-            fail [format "%s leads its registers by %.1f ps, planned %.1f ps (%.1f to %.1f)" $label $advance \
-                $planned [expr {$planned - $late_limit}] [expr {$planned + $early_limit}]]
-        }
-        if {$offset > $offset_limit} {
-            fail [format "%s: a register lies %.1f ps from the mean of its %d registers, limit %.1f ps" \
-                $label $offset [dict size $found] $offset_limit]
-        }
     }
 }
-if {![dict exists $masters evt_tile] || [dict size $masters] < 2} {
-    fail "found clock pins of [join [dict keys $masters] {, }] only, expected the tile and the SRAMs"
-}
+close $output
 
 # Report the host and ring port registers, which sign-off judges
 foreach {clock_name pattern} {clk host_* ring_clk ring_*} {
@@ -152,15 +160,14 @@ foreach {clock_name pattern} {clk host_* ring_clk ring_*} {
     }
     if {[llength $times]} {
         lassign [spread $times] mean offset
-        puts [format "port_clocks: %s port registers on %s: %d, mean %.1f ps, largest offset %.1f ps (not judged here)" \
-            [string trimright $pattern _*] $clock_name [llength $times] $mean $offset]
+        puts [format "port_clocks: %s port registers on %s at %s: %d, mean %.1f ps, largest offset %.1f ps (not judged here)" \
+            [string trimright $pattern _*] $clock_name $corner [llength $times] $mean $offset]
     }
 }
 
-# Verdict
-if {$failures} {
-    puts "port_clocks: FAIL ($failures findings over $judged clock pins)"
+if {$failures || !$judged} {
+    puts "port_clocks: FAIL at $corner ($failures clock pins not timed, $judged timed)"
     exit 1
 }
-puts "port_clocks: PASS $judged tile and SRAM clock pins"
+puts "port_clocks: $judged tile and SRAM clock pins timed at $corner"
 exit 0
