@@ -413,6 +413,24 @@ paths into the macros are budgeted 55 ps shorter. Each macro clock pin has a clo
 beside it, tapped from the part of the top's tree that no clock gate follows, so that neither its wire
 nor another group's enable reaches the macro.
 
+These advances are the plan that the flow aims the taps at. What a macro clock pin needs is set by its
+own paths, and the routed top judges each pin against them. Clocking a macro's pin later by d ps
+takes d from the hold slack of the paths into its inputs and from the setup slack of the paths out of
+its outputs; clocking it earlier takes d from the setup slack into its inputs and the hold slack out of
+its outputs. So the advance that a pin's paths allow runs from its built advance less the smaller of
+the hold slack into it at FF and the setup slack out of it at SS, to its built advance plus the
+smaller of the setup slack into it at SS and the hold slack out of it at FF. A shift of the tree at FF
+is about 0.6 times the same shift at SS, so counting the FF slack as a shift at SS errs on the safe
+side. Every tile and SRAM clock pin must lie inside its window. The routed top's hold repair
+buffers the SRAM inputs that an advance short of 55 ps leaves short of hold, so the built advances
+meet their paths without reaching the plan; the integration notes give them with their windows.
+
+The registers on the top's own ports (the host and ring ports) count their budgets from their mean
+clock arrival, and sign-off holds each within 5% of the period (45.5 ps) of that mean. The tree
+builder balances the whole tree, not this set, so after the tree is built every port register more
+than 15 ps from the mean moves to a leaf within 50 um of it, in the same part of the tree (behind the
+same clock gate, or none), whose registers switch nearest the mean. No cell is added or moved.
+
 Power grid
 ----------
 
