@@ -173,3 +173,6 @@ FF in both modes, scan shift through both final levels, the outline, channels an
 share, the latencies and the reset simulation, the drop maps and the SRAM power check, each with its
 failing case. ``make views`` then wrote every hand-off view of both levels from the same build in 3.4
 minutes.
+
+The two sign-off items and the macro clock check that this run left open were closed in run M, the
+closing run of release 1.0 (closing-run record).

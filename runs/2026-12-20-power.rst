@@ -5,7 +5,8 @@ These maps judge each level's static drop at 1.25 times the power of the power v
 ``test=virus``) and of the sustained run (``test=workload``), against the level's share of the 3% limit
 (Power grid section of the specification): 0.75% inside a tile and 2.25% from the bumps to the tiles'
 pins. The first maps below are those of tile-route-c and top-route-d; the section Closing run gives the
-maps of the closed layouts, which the pictures show. You run them with
+maps of the closing run of ``2f4d7cc``, and the section Run M those of release 1.0, which the pictures
+show. You run them with
 ``make power-maps``, and ``make tile-ir-fails top-sram-check-fails`` shows each check failing on a bad
 input.
 
@@ -92,6 +93,29 @@ queue (116.4, 487.4) um, at 1.07% and 1.11% of the supply at 1.0 times against 1
 worst points are still clock leaf buffers beside the pin band. The SRAM check passes with the same
 added power (each 256x128 bank 3.090 to 3.149 mW in the run, 0.910 mW short of 4 mW at most), and
 ``tile-ir-fails`` and ``top-sram-check-fails`` fail on their bad inputs, as before.
+
+Run M
+-----
+
+Run M (``make signoff`` from a fresh checkout of ``949203d``, release 1.0, closing-run record) made the
+maps again. The tile is the same layout as in the closing run of ``2f4d7cc`` and its maps did not
+change. The top's layout differs from that run's only by the port register balance, the scan stitch
+around the synchronizers and the second routed repair round.
+
+========================= ============ =================== =================== ========
+Level, run                Power (1.0)  VDD at 1.25 times   VSS at 1.25 times   Verdict
+========================= ============ =================== =================== ========
+Tile, virus               5.964 mW     0.386% (2.70 mV)    0.455% (3.19 mV)    pass
+Tile, sustained           3.455 mW     0.376% (2.63 mV)    0.423% (2.96 mV)    pass
+Top, virus                213.0 mW     1.429% (10.00 mV)   1.391% (9.74 mV)    pass
+Top, sustained            191.9 mW     1.401% (9.81 mV)    1.383% (9.68 mV)    pass
+========================= ============ =================== =================== ========
+
+The top's VDD is worst at the clock gate root buffer ``clkbuf_0__036751_`` in the spine at (108.9,
+371.3) um, 1.14% at 1.0 times (1.07% in the closing run of ``2f4d7cc``, at a buffer on the same spot),
+and its VSS at port 0's queue (116.4, 487.4) um, as before. The SRAM check passes with the same added
+power (16.39 mW over the 30 SRAMs, ``macro_mw.fakeram_256x128 = 0.911`` needed against 0.912
+configured), and ``tile-ir-fails`` and ``top-sram-check-fails`` fail on their bad inputs.
 
 .. image:: images/evt_top_virus_ir.png
    :alt: Static drop of the top in the virus step, VDD and VSS side by side

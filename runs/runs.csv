@@ -46,3 +46,7 @@ top-closing-a,evt_top,detailed route failed,not run,not run,not run,1349,102,not
 top-closing-b,evt_top,detailed route failed,not run,not run,not run,not run,201,not run,2026-12-20-closure.rst
 tile-closing-c,evt_tile,sign-off,28.08,0,14.58,0,0,4596,2026-12-20-closure.rst
 top-closing-c,evt_top,sign-off,9.35,0,10.33,980,0,26488,2026-12-20-closure.rst
+top-trial-k,evt_top,routed repair in the flow's view,-10.0,not recorded,9.6,625,0,not measured,2026-12-21-closing-run.rst
+top-trial-l,evt_top,routed repair in the flow's view,0.2,0,9.6,625,0,not measured,2026-12-21-closing-run.rst
+tile-closing-m,evt_tile,sign-off,28.08,0,14.58,0,0,4596,2026-12-21-closing-run.rst
+top-closing-m,evt_top,sign-off,10.48,0,9.12,625,0,26460,2026-12-21-closing-run.rst

@@ -58,16 +58,16 @@ evt_top,bench_wakeup_cycles_second_entry,10
 evt_top,bench_wakeup_cycles_shared_bank,10
 evt_top,bench_wakeup_cycles_shared_bank_second_entry,11
 evt_top,bench_wakeup_cycles_third_entry,11
-evt_top,cell_area_um2,26488
+evt_top,cell_area_um2,26459.7
 evt_top,core_area_um2,136068
 evt_top,die_area_um2,140320
 evt_top,excepted_endpoints,200
 evt_top,exceptions,9
-evt_top,hold_slack_ns,0.010333
+evt_top,hold_slack_ns,0.009122
 evt_top,max_delays_ns,1.668
 evt_top,period_ns,0.909
-evt_top,power_mw,214.461
-evt_top,setup_slack_ns,0.009351
+evt_top,power_mw,214.477
+evt_top,setup_slack_ns,0.010478
 evt_top,synth_cells,119013
 evt_top,timed_endpoints,141340
-evt_top,wire_length_um,2.30363e+06
+evt_top,wire_length_um,2.30733e+06
