@@ -6,11 +6,12 @@ hardened ``evt_tile``. You place 48 copies on the die under the flip-chip bump a
 the bumps above it and connect its host port, configuration ring, clocks, resets and scan chains.
 Ports and registers are described in Interfaces and registers.
 
-Every figure below names the run that measured it, and the runs are recorded in ``runs/``. The
-closing run (``make signoff`` at commit ``2f4d7cc``, closure record) is the latest of both levels, and
-"drop maps" is the record of the static drop maps, whose closing-run section was made on its layouts.
-tile-route-c and top-route-d are the runs before it; a figure from them or from an earlier run is
-marked with its run, and the outline and pins did not change between them.
+Every figure below names the run that measured it, and the runs are recorded in ``runs/``. Run M
+(``make signoff`` at commit ``949203d``, release 1.0, closing-run record) is the latest of both
+levels, and "drop maps" is the record of the static drop maps, whose section on run M was made on its
+layouts. The closing run of ``2f4d7cc`` (closure record), tile-route-c and top-route-d are the runs
+before it; a figure from them or from an earlier run is marked with its run, and the outline and pins
+did not change between them. Run M built the same tile as the closing run of ``2f4d7cc``.
 
 Outline and pins
 ----------------
@@ -79,14 +80,14 @@ each run's power over its active step, at TT and 0.70 V.
 ======= ====== ============ ==================== ==================== ===============================
 Level   Share  Power, virus Virus, 1.25x         Sustained, 1.25x     Run
 ======= ====== ============ ==================== ==================== ===============================
-Top     2.25%  213.0 mW     VDD 1.343%,          VDD 1.333%,          closing run, drop maps
-                            VSS 1.392%           VSS 1.384%
-Tile    0.75%  5.964 mW     VDD 0.386%,          VDD 0.376%,          closing run, drop maps
+Top     2.25%  213.0 mW     VDD 1.429%,          VDD 1.401%,          run M, drop maps
+                            VSS 1.391%           VSS 1.383%
+Tile    0.75%  5.964 mW     VDD 0.386%,          VDD 0.376%,          run M, drop maps
                             VSS 0.455%           VSS 0.423%
 ======= ====== ============ ==================== ==================== ===============================
 
 The sustained run takes 191.9 mW at the top and 3.455 mW in a tile. Sign-off's own drop check, over the
-virus step at 1.0 times, reads 1.19% at the top and 0.360% in the tile (closing run). The maps and
+virus step at 1.0 times, reads 1.189% at the top and 0.360% in the tile (run M). The maps and
 their worst points are in the record of the drop maps.
 
 Clocks
@@ -100,34 +101,38 @@ insertion, to put neighbouring copies' port registers on one edge.
 ============================================ ====================== ==================================
 Insertion delay of ``clk`` at SS             Figure                 Run
 ============================================ ====================== ==================================
-Top, mean over all its registers             532.2 ps               closing run, sign-off, with the
+Top, mean over all its registers             531.4 ps               run M, sign-off, with the
                                                                     port's BUFx4 driver
-Tile, mean over its registers                239.1 ps               closing run, sign-off, with the
+Tile, mean over its registers                239.1 ps               run M, sign-off, with the
                                                                     port's driver
-Tile, from its ``clk`` pin                   215.8 ps               closing run, tile's views
+Tile, from its ``clk`` pin                   215.8 ps               run M, tile's views
 ============================================ ====================== ==================================
 
-At TT and FF the top's mean insertion is 391.1 and 309.3 ps, and the tile's 167.1 and 127.4 ps
-(closing run, sign-off). The timing views carry it at every corner as ``min_clock_tree_path`` and
+At TT and FF the top's mean insertion is 388.0 and 305.2 ps, and the tile's 167.1 and 127.4 ps
+(run M, sign-off). The timing views carry it at every corner as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``.
 
 Inside the top, the SRAM and tile clock pins are clocked ahead of the registers that drive them. The
-built advance misses the plan, and the miss stands in the pending list. Sign-off timing meets at every
-corner with the clocks as built.
+flow aims at the planned advance; what each pin needs is set by its own paths, and the own check
+holds each pin inside the window that the setup slack at SS and the hold slack at FF of its paths
+allow (the specification's clock tree section). Every pin lies inside its window in run M.
 
-============== ==================================== ======================================
-Clock pins     Planned advance                      Built, closing run
-============== ==================================== ======================================
-30 SRAMs       55 ps at SS, 25 to 30 ps at FF       -30.3 to +67.4 ps at SS
-Tiles          215.8 ps, the tile's SS insertion    188.8 to 198.5 ps
-============== ==================================== ======================================
+============== ================================ ========================== ==========================
+Clock pins     Planned advance                  Built, run M, at SS        Least room, run M
+============== ================================ ========================== ==========================
+38 SRAM clocks 55 ps at SS, 25 to 30 ps at FF   -28.9 to +56.4 ps          0.1 ps earlier (port 2's
+                                                                           queue read clock), 5.9 ps
+                                                                           later (walker 0's bank)
+8 tiles        215.8 ps, the tile's SS          188.8 to 198.8 ps          22.8 ps later, 33.2 ps
+               insertion                                                   earlier
+============== ================================ ========================== ==========================
 
 ===== ================================================= ===================== ========================
 Level Port registers                                    Spread from the mean  Run
 ===== ================================================= ===================== ========================
-Top   host port, against 5% of the period (45.5 ps)     up to 50.6 ps (open)  closing run, sign-off
-Top   those on one SRAM's port, against a bound of 20   up to 61.0 ps         closing run, own check
-Tile  all                                               within 27.7 ps        closing run, sign-off
+Top   host and ring ports, against 5% of the period     16.2 ps, ring 1.8 ps  run M, sign-off
+      (45.5 ps)
+Tile  all                                               within 27.7 ps        run M, sign-off
 ===== ================================================= ===================== ========================
 
 Resets

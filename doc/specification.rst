@@ -279,12 +279,12 @@ fill its write queue, whose writes then take cycles from issue.
 Clocks, resets and modes
 ------------------------
 
-===== ========== ============== ==========
-Clock Port       func           shift
-===== ========== ============== ==========
-clk   ``clk``    909 ps         10 ns
-ring  ``ring_clk`` 5 ns         10 ns
-===== ========== ============== ==========
+===== ============ ============== ==========
+Clock Port         func           shift
+===== ============ ============== ==========
+clk   ``clk``      909 ps         10 ns
+ring  ``ring_clk`` 5 ns           10 ns
+===== ============ ============== ==========
 
 The clocks are asynchronous to each other. In shift mode the test controller drives the shift clock on
 both clock ports, and each chain stays in one clock domain.
@@ -356,14 +356,14 @@ Memories
 
 Every SRAM sits behind a wrapper that holds its chip enable low while ``scan_en`` is high.
 
-================ ======================== ===== ====================================
-Wrapper          Macro                    Count Use
-================ ======================== ===== ====================================
-evt_regfile_128x64 fakeregfile_128x64     8     operation queue of each port
-evt_sram_256x128 fakeram_256x128          16    two signal banks of each port
-evt_sram_256x128 fakeram_256x128          2     modeled-memory banks
-evt_sram_256x64  fakeram_256x64           4     sensitivity banks
-================ ======================== ===== ====================================
+================== ======================== ===== ====================================
+Wrapper            Macro                    Count Use
+================== ======================== ===== ====================================
+evt_regfile_128x64 fakeregfile_128x64       8     operation queue of each port
+evt_sram_256x128   fakeram_256x128          16    two signal banks of each port
+evt_sram_256x128   fakeram_256x128          2     modeled-memory banks
+evt_sram_256x64    fakeram_256x64           4     sensitivity banks
+================== ======================== ===== ====================================
 
 The macros' views give a 218 ps access, a 50 ps setup and a 50 ps hold, from one typical corner. Sign-off
 derates such a view by 10%, so designs assume 240 ps. Figures that rest on these views are estimates.
