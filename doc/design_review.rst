@@ -3,7 +3,8 @@ Design review
 
 This table keeps every fault found by reading the plan against the requirements, with the fix that the
 specification now carries and the test or run that shows it. Rows 1 to 10 come from the review of the
-first plan, rows 11 to 14 from a second reading of the corrected plan. Later reviews add rows.
+first plan, rows 11 to 14 from a second reading of the corrected plan, and rows 15 and 16 from the
+review of release 1.1, the case-match operations made by ECO. Later reviews add rows.
 
 Bench runs are named by their plusargs (``test=hazards`` is ``+test=hazards``). The protocol model is
 described in Protocol model.
@@ -127,3 +128,27 @@ described in Protocol model.
      - ``op_ready`` is advance notice: the tile takes every valid beat and keeps room for the operation
        in progress and one more, and the top never repeats a beat.
      - ``test=placement`` (64-bit multiply stream against the reference model); protocol model
+   * - 15
+     - The documents' change for release 1.1 is made as a patch applied to a copy, so the shipped
+       interface guide still says that code 0x1B at w = 8 with a = b = 0 returns eight bits of X,
+       while a release 1.1 part returns 1.
+     - high
+     - The four new rows and the narrowed reserved range are written into the documents directly and
+       marked as new in release 1.1. Only the RTL, the reference model and the testbench are patched.
+     - ``test=operations`` of the patched testbench, which checks the interface guide's rows, the
+       worked example included, against the patched reference model and RTL
+   * - 16
+     - A routed database has a filler in every empty site, and an upsized ASAP7 cell is wider than
+       the one it replaces. Placing the new cells or upsizing a release 1.0 driver either moves a
+       release 1.0 cell, which fails the frozen placement, or cannot run.
+     - high
+     - Only fillers are taken out where new cells go, and the free sites are filled again after
+       routing; the ``[frozen]`` table gives the reason, and its check leaves fillers out. A release
+       1.0 cell is resized only within its footprint (a threshold-voltage swap). Extra drive comes from
+       ECO cells beside the release 1.0 driver.
+     - The ECO sign-off's frozen check (cells moved 0); timing at SS and FF
+
+The review of release 1.1 left two points to the design. A release 1.0 tile merged into the release
+1.1 top under the same name is caught by checking the top's merged tile against the tile ECO's GDS.
+The slacks of the compare stage and of the top's issue decode have no figure in the plan, and the ECO
+record in runs/ reports them.

@@ -3,7 +3,8 @@ Interfaces and registers
 
 This guide gives every port, register and message format of Jarvis-EVT, and the outcome wherever two
 requests can meet on one address or resource. The function behind them is in the specification's
-sections on words and operations, the port pipeline and the scheduling protocol.
+sections on words and operations, the port pipeline and the scheduling protocol. The guide describes
+release 1.1 and marks what is new in it.
 
 Words
 -----
@@ -86,12 +87,47 @@ Code   Name   Reads Result
 0x18   MWR    a b   modeled-memory write, always nonblocking: the word at address a[8:0] becomes
                     b masked to w bits at the next update region; dropped if a[8:0] has an
                     unknown bit
+0x19   CASEZ  a b   1 bit: 1 if every bit position where neither a nor b is Z holds the same state
+                    in both (0, 1 or X), else 0 (never X). New in release 1.1
+0x1A   CASEX  a b   1 bit: 1 if every bit position where neither a nor b is X or Z holds the same
+                    known bit in both, else 0 (never X). New in release 1.1
+0x1B   WEQ    a b   1 bit: positions where b is X or Z are wildcards. 0 if some other position
+                    holds known bits that differ, else X if some other position of a is X or Z,
+                    else 1. New in release 1.1
+0x1C   WNE    a b   1 bit: the NOT of WEQ, X staying X. New in release 1.1
 ====== ====== ===== =============================================================================
 
-Codes 0x19 to 0x1F are reserved. The tile returns all w bits X for them, as a normal result.
+Codes 0x1D to 0x1F are reserved, and the tile returns all w bits X for them as a normal result. In
+release 1.0 the reserved range is 0x19 to 0x1F, so a release 1.0 part returns all w bits X for
+CASEZ, CASEX, WEQ and WNE.
 
 The old value is read for every operation and is the word at ``dst`` when the operation's reads are
 made. A result is changed when any of its 128 bits differs from the old value.
+
+Case-match operations
+~~~~~~~~~~~~~~~~~~~~~
+
+CASEZ and CASEX evaluate one item of a ``casez`` or ``casex`` statement, and WEQ and WNE the wildcard
+equality operators ``==?`` and ``!=?`` (IEEE Standard for SystemVerilog, IEEE 1800-2017, section
+12.5.1, Case statement with do-not-cares, and section 11.4.6, Wildcard equality operators). CASEZ
+and CASEX treat a and b alike. WEQ and WNE take their wildcards from b alone, as ``==?`` takes them
+from its right operand. Bits at w and above are ignored, as for EQ. The result is one bit wide and
+leaves the tile with the latency of EQ.
+
+At w = 4, with words written from bit 3 down to bit 0:
+
+====== ====== ====== ====== ====== ======
+a      b      CASEZ  CASEX  WEQ    WNE
+====== ====== ====== ====== ====== ======
+1Z0X   1001   0      1      X      X
+1001   1Z0X   0      1      1      0
+====== ====== ====== ====== ====== ======
+
+In the encoding above, 1Z0X has value plane 0x9 and unknown plane 0x5, and 1001 has value plane 0x9
+and unknown plane 0x0. In the first row CASEZ is 0 because bit 0 holds X against 1, and CASEX
+ignores bits 2 and 0 and finds bits 3 and 1 equal. WEQ finds no known bits that differ, but a holds
+Z and X in compared positions, which makes WEQ and WNE X. Swapped, bits 2 and 0 of b are wildcards
+and bits 3 and 1 hold equal known bits, so WEQ is 1.
 
 Sensitivity entry
 -----------------
