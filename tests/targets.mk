@@ -133,15 +133,14 @@ $(TARGETS_NETLISTS)/%.v: $(TILE_ROOT)/tests/scan/write_netlist.tcl
 	    || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
 
 # Flat timing of the routed top with each tile as a module, one session for
-# each corner and mode. More than 1,000 drivers without parasitics means that
-# a netlist and its SPEF disagree (a tile's copy without its own leaves 26,000).
+# each corner and mode. Every driver must carry parasitics except an output
+# with no load (the full adders' unused carry outputs), which has no wire.
 FLAT_BUILD := $(TARGETS_BUILD)/flat
 FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(sort $(TILE_VT) $(TOP_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TARGETS_SRAM_LEFS)
 FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_VT="$(sort $(TILE_VT) $(TOP_VT))" FLAT_MACRO_LIBS="$(TARGETS_SRAM_LIBS)" \
     FLAT_LEFS="$(FLAT_LEFS)" FLAT_TILE_NETLIST=$(TARGETS_NETLISTS)/evt_tile.v FLAT_TOP_NETLIST=$(TARGETS_NETLISTS)/evt_top.v \
-    FLAT_TILE_SPEF=$(TILE_FINAL).spef FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_UNANNOTATED_LIMIT=1000 \
-    $(PNR_BATCH) $(TARGETS_SCRIPTS)/flat_timing.tcl
+    FLAT_TOP_SPEF=$(TOP_FINAL).spef $(PNR_BATCH) $(TARGETS_SCRIPTS)/flat_timing.tcl
 FLAT_LINES := ^(flat_timing|  )
 
 top-flat-timing:
@@ -150,24 +149,31 @@ top-flat-timing:
 	@mkdir -p $(FLAT_BUILD)
 	@failed=""; for corner in SS FF; do for mode in func shift; do \
 	    $(call targets_check,top-flat-timing,$(FLAT_BUILD)/$${corner}_$${mode}.log,FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode \
-	        FLAT_SDC=$(TOP_SDC) FLAT_REPORTS=$(FLAT_BUILD)/$${corner}_$${mode} $(FLAT_RUN),$(FLAT_LINES)) \
+	        FLAT_SDC=$(TOP_SDC) FLAT_TILE_SPEF=$(TILE_FINAL).spef FLAT_REPORTS=$(FLAT_BUILD)/$${corner}_$${mode} $(FLAT_RUN),$(FLAT_LINES)) \
 	        || failed="$$failed $${corner}_$${mode}"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "top-flat-timing: FAIL in$$failed"; exit 1; fi; \
 	echo "top-flat-timing: PASS at SS and FF in both modes"
 
 # The check must fail on a hold miss inside one tile, here 300 ps of hold
-# asked between the registers of u_tile_3
+# asked between the registers of u_tile_3, and on a tile SPEF without the net
+# of one register output
 FLAT_CASE := $(FLAT_BUILD)/cases/flat_tile_hold
+FLAT_SPEF_CASE := $(FLAT_BUILD)/cases/flat_spef_net_removed
 top-flat-timing-fails:
 	@$(call targets_need,top-flat-timing-fails,$(TILE_FINAL).odb $(TILE_FINAL).spef $(TOP_FINAL).odb $(TOP_FINAL).spef)
 	@$(TARGETS_MAKE) $(TARGETS_NETLISTS)/evt_tile.v $(TARGETS_NETLISTS)/evt_top.v
-	@mkdir -p $(FLAT_CASE)
+	@mkdir -p $(FLAT_CASE) $(FLAT_SPEF_CASE)
 	sed -f $(TARGETS_CASES)/flat_tile_hold/edit.sed $(TOP_SDC) > $(FLAT_CASE)/evt_top.sdc
 	@if $(call targets_check,top-flat-timing,$(FLAT_CASE)/FF_func.log,FLAT_CORNER=FF SIGNOFF_MODE=func \
-	    FLAT_SDC=$(FLAT_CASE)/evt_top.sdc FLAT_REPORTS=$(FLAT_CASE)/FF_func $(FLAT_RUN),$(FLAT_LINES)); then \
+	    FLAT_SDC=$(FLAT_CASE)/evt_top.sdc FLAT_TILE_SPEF=$(TILE_FINAL).spef FLAT_REPORTS=$(FLAT_CASE)/FF_func $(FLAT_RUN),$(FLAT_LINES)); then \
 	    echo "top-flat-timing-fails: FAIL the check passed a hold miss inside u_tile_3"; exit 1; fi
 	@$(call targets_fails,top-flat-timing,$(FLAT_CASE)/FF_func.log,FAIL FF func: hold slack -[0-9.]+ ps inside u_tile_3$$,the hold miss inside u_tile_3)
+	CASE_INPUT=$(TILE_FINAL).spef CASE_OUTPUT=$(FLAT_SPEF_CASE)/evt_tile.spef $(TCLSH) $(TARGETS_CASES)/flat_spef_net_removed/edit.tcl
+	@if $(call targets_check,top-flat-timing,$(FLAT_SPEF_CASE)/SS_func.log,FLAT_CORNER=SS SIGNOFF_MODE=func \
+	    FLAT_SDC=$(TOP_SDC) FLAT_TILE_SPEF=$(FLAT_SPEF_CASE)/evt_tile.spef FLAT_REPORTS=$(FLAT_SPEF_CASE)/SS_func $(FLAT_RUN),$(FLAT_LINES)); then \
+	    echo "top-flat-timing-fails: FAIL the check passed a tile SPEF without one routed net"; exit 1; fi
+	@$(call targets_fails,top-flat-timing,$(FLAT_SPEF_CASE)/SS_func.log,FAIL SS func: no parasitics on net 'u_tile_0/[^']+' driven by u_tile_0/u_operand\.a_value.\[0.\]._DFF_P_/QN$$,the net removed from the tile SPEF)
 
 # Clock pins of the top's tiles and SRAMs against the paths that they time.
 # Each pin's advance over its port registers (every register whose paths meet

@@ -46,13 +46,70 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
     read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    puts "flat_timing: FAIL unreadable parasitic annotation report"
+
+# Sort the drivers without parasitics. An output with no load has no wire to
+# extract, so the SPEF writer leaves its net out. Every other driver must be
+# annotated, or its net is missing from a SPEF.
+report_parasitic_annotation -report_unannotated > $reports/parasitic_annotation.rpt
+set handle [open $reports/parasitic_annotation.rpt]
+set sections {}
+set drivers {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+        lappend sections $section $count
+    } elseif {[llength $sections] && [regexp {^ (\S+)$} $line -> name]} {
+        lappend drivers [lindex $sections end-1] $name
+    }
+}
+close $handle
+if {[llength $sections] != 4 || [llength $drivers] != 2 * ([lindex $sections 1] + [lindex $sections 3])} {
+    puts "flat_timing: FAIL unreadable parasitic annotation report $reports/parasitic_annotation.rpt"
     exit 1
 }
-set drivers_limit $::env(FLAT_UNANNOTATED_LIMIT)
-puts "flat_timing: $unannotated drivers without parasitics, limit $drivers_limit"
+set classes [dict create unconnected {} loadless {} missing {}]
+foreach {section name} $drivers {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set net [get_nets -quiet -of_objects [get_ports $name]]
+        set cell_pin port
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+        set cell_pin [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+    }
+    if {$section eq "unannotated" && $pin ne "" && $net eq ""} {
+        set class unconnected
+    } elseif {$section eq "unannotated" && $pin ne "" && [llength [get_pins -of_objects $net]] == 1
+              && ![llength [get_ports -quiet -of_objects $net]]} {
+        set class loadless
+    } else {
+        set class missing
+    }
+    dict lappend classes $class [list $name [expr {$net eq "" ? "" : [get_full_name $net]}] $cell_pin]
+}
+
+# Report each class by cell pin
+puts "flat_timing: [expr {[llength $drivers] / 2}] drivers without parasitics"
+set labels {
+    unconnected "outputs without a net, accepted"
+    loadless "outputs whose net has no load, accepted"
+    missing "drivers of loaded nets, not accepted"
+}
+foreach {class label} $labels {
+    set cell_pins [dict create]
+    foreach entry [dict get $classes $class] {
+        dict incr cell_pins [lindex $entry 2]
+    }
+    set counts [lsort -index 1 -integer -decreasing [lmap {cell_pin count} $cell_pins {list $cell_pin $count}]]
+    if {[llength $counts]} {
+        append label " ([join $counts {, }])"
+    }
+    puts "flat_timing:   [llength [dict get $classes $class]] $label"
+}
+set missing [dict get $classes missing]
+foreach entry [lrange $missing 0 19] {
+    lassign $entry name net cell_pin
+    puts "  $name ($cell_pin) drives net '$net' without parasitics"
+}
 
 # Read the constraints with the tree built, then propagate every clock
 set ::clock_tree_built 1
@@ -112,8 +169,12 @@ foreach tile $tiles {
 
 # Judge setup at the slow corner and hold at both
 set failures {}
-if {$unannotated > $drivers_limit} {
-    lappend failures "$unannotated drivers have no parasitics"
+foreach entry [lrange $missing 0 9] {
+    lassign $entry name net
+    lappend failures "no parasitics on net '$net' driven by $name"
+}
+if {[llength $missing] > 10} {
+    lappend failures "[expr {[llength $missing] - 10}] more drivers of loaded nets without parasitics"
 }
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
     lappend failures "no worst slack reported (setup '$setup', hold '$hold')"
