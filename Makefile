@@ -10,6 +10,7 @@ include tests/scan_top.mk
 include tests/targets.mk
 include tests/power.mk
 include tests/function.mk
+include eco/case_match/eco.mk
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -37,6 +38,7 @@ ci:
 	@declare -A lanes; \
 	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-top & lanes[$$!]=ci-function-top; \
 	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-tile & lanes[$$!]=ci-function-tile; \
+	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-eco & lanes[$$!]=ci-function-eco; \
 	$(MAKE) --no-print-directory -j1 ci-layout & lanes[$$!]=ci-layout; \
 	failed=""; for pid in $${!lanes[@]}; do wait $$pid || failed="$$failed $${lanes[$$pid]}"; done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
@@ -125,8 +127,9 @@ signoff:
 	$(MAKE) signoff-tile-layout
 	$(MAKE) -j 2 signoff-tile-check signoff-top-layout
 	$(MAKE) -j 2 signoff-top-check signoff-own
+	$(MAKE) signoff-eco
 	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
-	@echo "signoff: both levels signed off and every own check passed"
+	@echo "signoff: both levels of release 1.0 and of the case-match ECO signed off, and every own check passed"
 
 signoff-tile-layout:
 	$(MAKE) -j1 tile-place THREADS=$(SIGNOFF_THREADS)
@@ -159,6 +162,45 @@ endef
 
 signoff-own:
 	$(call signoff_own,$(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP))
+
+# Release 1.1: the case-match ECO of both levels on release 1.0's routed
+# databases, their views and overflow, the tile ECO's sign-off, and then the
+# top ECO's beside the own checks of both ECO levels in the patched copy
+.PHONY: signoff-eco signoff-eco-layout signoff-eco-tile-check signoff-eco-top-check signoff-eco-own release-eco
+signoff-eco:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-eco-layout || echo "layout of the case-match ECO" >> $(SIGNOFF_LOGS)/failed
+	$(MAKE) signoff-eco-tile-check
+	$(MAKE) -j 2 signoff-eco-top-check signoff-eco-own
+
+signoff-eco-layout:
+	$(MAKE) eco-case-layout
+	$(MAKE) eco-case-views
+	$(MAKE) eco-case-overflow
+
+signoff-eco-tile-check:
+	-$(SIGNOFF) run signoff/evt_tile-case_match.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_tile-case_match.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_tile-case_match.log; \
+	    [ $$status -eq 0 ] || echo "sign-off of evt_tile-case_match" >> $(SIGNOFF_LOGS)/failed
+
+signoff-eco-top-check:
+	-$(SIGNOFF) run signoff/evt_top-case_match.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top-case_match.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_top-case_match.log; \
+	    [ $$status -eq 0 ] || echo "sign-off of evt_top-case_match" >> $(SIGNOFF_LOGS)/failed
+
+signoff-eco-own:
+	@for target in $(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP); do \
+	    echo "signoff: own check $$target of the case-match ECO"; \
+	    $(ECO_CASE_MAKE) -j1 $$target TOP_VT="$(ECO_CASE_TOP_VT)" > $(SIGNOFF_LOGS)/eco-$$target.log 2>&1 \
+	        || { tail -5 $(SIGNOFF_LOGS)/eco-$$target.log; echo "$$target of the case-match ECO" >> $(SIGNOFF_LOGS)/failed; }; \
+	done
+
+# The release bars on both ECO levels, after make signoff
+release-eco:
+	$(SIGNOFF) run signoff/evt_tile-case_match.toml --release --out build/signoff_release_tile_eco -j $(SIGNOFF_THREADS) \
+	    > $(SIGNOFF_LOGS)/release-evt_tile-case_match.log 2>&1; tail -3 $(SIGNOFF_LOGS)/release-evt_tile-case_match.log
+	$(SIGNOFF) run signoff/evt_top-case_match.toml --release --out build/signoff_release_top_eco -j $(SIGNOFF_THREADS) \
+	    > $(SIGNOFF_LOGS)/release-evt_top-case_match.log 2>&1; tail -3 $(SIGNOFF_LOGS)/release-evt_top-case_match.log
 
 # Scan shift through the final layout of each level, and its failing case
 tile-scan-final:

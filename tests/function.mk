@@ -7,7 +7,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 FUNCTION_TILE_OUT ?= build/signoff_function_tile
 FUNCTION_TOP_OUT ?= build/signoff_function_top
 
-.PHONY: ci-function ci-function-tile ci-function-top
+.PHONY: ci-function ci-function-tile ci-function-top ci-function-eco
 
 # Check one level's sources, each line of the report marked with the level:
 # $(call function_checks,level,output folder)
@@ -23,3 +23,13 @@ ci-function-tile:
 
 ci-function-top:
 	$(call function_checks,evt_top,$(FUNCTION_TOP_OUT))
+
+# Release 1.1 sources in the patched copy: the lock, design files and bench
+# of both ECO levels. Their coverage and mutants run in make signoff.
+ECO_FUNCTION_CHECKS := lock,design,bench
+ci-function-eco:
+	eco/case_match/copy.sh
+	set -o pipefail; for level in evt_tile evt_top; do \
+	    $(SIGNOFF) run signoff/$$level-case_match.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff_function_$$level-case_match \
+	        -j $(SIGNOFF_JOBS) 2>&1 | sed -u "s/^/$$level-case_match: /" || exit 1; \
+	done
