@@ -1,3 +1,83 @@
+diff --git a/model/evt_ref_pkg.sv b/model/evt_ref_pkg.sv
+index 776d635..2b324d9 100644
+--- a/model/evt_ref_pkg.sv
++++ b/model/evt_ref_pkg.sv
+@@ -36,6 +36,10 @@ package evt_ref_pkg;
+   localparam bit [4:0] OP_MERGE = 5'h16;
+   localparam bit [4:0] OP_MRD   = 5'h17;
+   localparam bit [4:0] OP_MWR   = 5'h18;
++  localparam bit [4:0] OP_CASEZ = 5'h19;
++  localparam bit [4:0] OP_CASEX = 5'h1A;
++  localparam bit [4:0] OP_WEQ   = 5'h1B;
++  localparam bit [4:0] OP_WNE   = 5'h1C;
+ 
+   // Word helpers
+   function automatic bit [63:0] width_mask(int width);
+@@ -84,6 +88,10 @@ package evt_ref_pkg;
+       OP_MERGE: return "MERGE";
+       OP_MRD:   return "MRD";
+       OP_MWR:   return "MWR";
++      OP_CASEZ: return "CASEZ";
++      OP_CASEX: return "CASEX";
++      OP_WEQ:   return "WEQ";
++      OP_WNE:   return "WNE";
+       default:  return "RESERVED";
+     endcase
+   endfunction
+@@ -94,7 +102,8 @@ package evt_ref_pkg;
+       OP_BUF, OP_NOT, OP_RAND, OP_ROR, OP_RXOR, OP_SLICE, OP_MRD: return 3'b001;
+       OP_MUX: return 3'b111;
+       OP_AND, OP_OR, OP_XOR, OP_EQ, OP_NE, OP_CEQ, OP_LTU, OP_LTS, OP_ADD, OP_SUB, OP_MUL,
+-      OP_SHL, OP_SHR, OP_SRA, OP_CAT, OP_MERGE, OP_MWR: return 3'b011;
++      OP_SHL, OP_SHR, OP_SRA, OP_CAT, OP_MERGE, OP_MWR, OP_CASEZ, OP_CASEX, OP_WEQ,
++      OP_WNE: return 3'b011;
+       default: return 3'b000;
+     endcase
+   endfunction
+@@ -143,7 +152,7 @@ package evt_ref_pkg;
+     bit [63:0] av, au, bv, bu, cv, cu;
+     bit [63:0] a_full_v, a_full_u, b_full_v, b_full_u;
+     bit [63:0] a_zero, a_one, b_zero, b_one;
+-    bit [63:0] rv, ru, hit, unknown, same;
++    bit [63:0] rv, ru, hit, unknown, same, care;
+     bit [63:0] amount;
+     bit sign_v, sign_u;
+     bit any_unknown, known_differs;
+@@ -234,6 +243,26 @@ package evt_ref_pkg;
+         return one_bit(av == bv && au == bu, 1'b0);
+       end
+ 
++      OP_CASEZ: begin
++        care = ~(au & ~av) & ~(bu & ~bv) & mask;
++        return one_bit((((av ^ bv) | (au ^ bu)) & care) == 0, 1'b0);
++      end
++
++      OP_CASEX: begin
++        care = ~au & ~bu & mask;
++        return one_bit(((av ^ bv) & care) == 0, 1'b0);
++      end
++
++      // X and Z in b are wildcards, in a they make the result X
++      OP_WEQ, OP_WNE: begin
++        care = ~bu & mask;
++        if ((~au & care & (av ^ bv)) != 0)
++          return one_bit(opcode == OP_WNE, 1'b0);
++        if ((au & care) != 0)
++          return one_bit(1'b1, 1'b1);
++        return one_bit(opcode == OP_WEQ, 1'b0);
++      end
++
+       OP_LTU: begin
+         if ((au | bu) != 0)
+           return one_bit(1'b1, 1'b1);
+@@ -337,6 +366,7 @@ package evt_ref_pkg;
+         return all_x(width);
+       end
+ 
++      // reserved codes 0x1D to 0x1F
+       default: begin
+         return all_x(width);
+       end
 diff --git a/rtl/evt_port_issue.v b/rtl/evt_port_issue.v
 index ce11934..b4dbab9 100644
 --- a/rtl/evt_port_issue.v
@@ -108,3 +188,376 @@ index 16beb07..c178a5a 100644
              default: bit_result = 2'b00;
          endcase
      end
+diff --git a/tb/evt_tb_operations.svh b/tb/evt_tb_operations.svh
+index 147d06c..e00372f 100644
+--- a/tb/evt_tb_operations.svh
++++ b/tb/evt_tb_operations.svh
+@@ -70,6 +70,10 @@
+             b[64 + random_below(width)] = 1'b1;
+         end
+       end
++      OP_CASEZ, OP_CASEX, OP_WEQ, OP_WNE: begin
++        if (random_below(4) != 0)
++          match_operands(width, a, b);
++      end
+       OP_SHL, OP_SHR, OP_SRA:
+         b = shift_amount(width, variant);
+       OP_SLICE, OP_CAT: begin
+@@ -131,6 +135,200 @@
+     wake(port, slot);
+   endfunction
+ 
++  // One bit of a word set to a state, given as {unknown, value}: 00 0, 01 1, 10 Z, 11 X
++  function automatic bit [127:0] put_state(input bit [127:0] word, input int position,
++                                           input bit [1:0] state);
++    word[position] = state[0];
++    word[64 + position] = state[1];
++    return word;
++  endfunction
++
++  function automatic string state_text(input bit [127:0] word, input int width);
++    string text;
++    text = "";
++    for (int i = width - 1; i >= 0; i--)
++      case ({word[64 + i], word[i]})
++        2'b00: text = {text, "0"};
++        2'b01: text = {text, "1"};
++        2'b10: text = {text, "z"};
++        default: text = {text, "x"};
++      endcase
++    return text;
++  endfunction
++
++  // Case-match operands: b a copy of a, then Z, X or a flipped bit at a few positions
++  // in either, and fresh bits above the width in both
++  function automatic void match_operands(input int width, inout bit [127:0] a,
++                                         inout bit [127:0] b);
++    bit [63:0] above;
++    int position;
++    b = a;
++    repeat (random_below(4)) begin
++      position = random_below(width);
++      case (random_below(5))
++        0: a = put_state(a, position, 2'b10);
++        1: a = put_state(a, position, 2'b11);
++        2: b = put_state(b, position, 2'b10);
++        3: b = put_state(b, position, 2'b11);
++        default: b[position] = ~b[position];
++      endcase
++    end
++    above = ~width_mask(width);
++    a = {(a[127:64] & ~above) | (random64() & above), (a[63:0] & ~above) | (random64() & above)};
++    b = {(b[127:64] & ~above) | (random64() & above), (b[63:0] & ~above) | (random64() & above)};
++  endfunction
++
++  // A case-match operation on fixed operand signals. With copy set, its list copies the
++  // result to the pair's other port, so the change flag shows in that port's bank.
++  function automatic void build_match(input int port, input bit [4:0] opcode, input int width,
++                                     input int src_a, input int src_b, input bit [127:0] old,
++                                     input bit copy);
++    bit [63:0] entries [$];
++    int target, pointer;
++    pointer = empty_list(port / 2);
++    if (copy) begin
++      target = new_signal(port ^ 1, random_below(2), {random64(), random64() | 64'h2});
++      entries.push_back(copy_entry(1'b1, copy_target(port ^ 1, target)));
++      pointer = new_list(port / 2, entries);
++    end
++    wake(port, add_op(port, opcode, width, src_a, src_b, 0, new_signal(port, random_below(2), old),
++                      pointer));
++  endfunction
++
++  // Directed case-match operations, run as a step of their own
++  function automatic int build_case_match();
++    bit [4:0] codes [4];
++    int widths [3];
++    bit [127:0] a, b, result, old, expected;
++    bit [127:0] examples [2][2];
++    bit [1:0] example_results [2][4];
++    int port, bank, src_a, src_b, count, pair;
++
++    codes = '{OP_CASEZ, OP_CASEX, OP_WEQ, OP_WNE};
++    count = 0;
++    pair = 0;
++
++    // Check the model against the examples a = 1z0x, b = 1001 at w = 4, and swapped
++    examples[0][0] = {60'd0, 4'b0101, 60'd0, 4'b1001};
++    examples[0][1] = {64'd0, 60'd0, 4'b1001};
++    examples[1][0] = examples[0][1];
++    examples[1][1] = examples[0][0];
++    // Results as {unknown, value} for CASEZ, CASEX, WEQ and WNE
++    example_results = '{'{2'b00, 2'b01, 2'b11, 2'b11}, '{2'b00, 2'b01, 2'b01, 2'b00}};
++    for (int e = 0; e < 2; e++)
++      foreach (codes[c]) begin
++        result = evaluate(codes[c], 4, 0, examples[e][0], examples[e][1], '0);
++        expected = one_bit(example_results[e][c][0], example_results[e][c][1]);
++        if (result !== expected)
++          check_failed($sformatf("reference model: %s of %s and %s gives %s, expected %s",
++                                 op_name(codes[c]), state_text(examples[e][0], 4),
++                                 state_text(examples[e][1], 4), state_text(result, 1),
++                                 state_text(expected, 1)));
++      end
++
++    // Run the examples with old values equal, differing in the unknown plane, and above bit 0
++    for (int e = 0; e < 2; e++)
++      for (int k = 0; k < 3; k++) begin
++        port = pair % PORTS;
++        bank = random_below(2);
++        src_a = new_signal(port, bank, examples[e][0]);
++        src_b = new_signal(port, 1 - bank, examples[e][1]);
++        foreach (codes[c]) begin
++          old = evaluate(codes[c], 4, 0, examples[e][0], examples[e][1], '0);
++          if (k == 1)
++            old[64] = ~old[64];
++          else if (k == 2)
++            old[127] = 1'b1;
++          build_match(port, codes[c], 4, src_a, src_b, old, 1'b1);
++          count++;
++        end
++        pair++;
++      end
++
++    // Every pair of states at bit w-1, other bits equal and known, zeros above the width.
++    // Pairs of equal states also copy their results.
++    widths = '{1, 37, 64};
++    foreach (widths[w])
++      for (int state = 0; state < 16; state++) begin
++        port = pair % PORTS;
++        bank = random_below(2);
++        a = {64'd0, random64() & width_mask(widths[w])};
++        b = put_state(a, widths[w] - 1, 2'(state));
++        a = put_state(a, widths[w] - 1, 2'(state >> 2));
++        src_a = new_signal(port, bank, a);
++        src_b = new_signal(port, 1 - bank, b);
++        foreach (codes[c]) begin
++          build_match(port, codes[c], widths[w], src_a, src_b, random_word(0), state % 5 == 0);
++          count++;
++        end
++        pair++;
++      end
++
++    // Bits above the width that would change the results if they were read. The third set
++    // repeats w = 1 with X at bit 0 in both.
++    widths = '{1, 37, 1};
++    foreach (widths[w])
++      for (int pattern = 0; pattern < 5; pattern++) begin
++        port = pair % PORTS;
++        bank = random_below(2);
++        a = {64'd0, random64() & width_mask(widths[w])};
++        if (w == 2)
++          a = put_state(a, 0, 2'b11);
++        b = a;
++        case (pattern)
++          0: b = put_state(b, widths[w], 2'b01);
++          1: a = put_state(put_state(a, widths[w], 2'b11), 63, 2'b01);
++          2: begin
++            a = put_state(a, widths[w], 2'b10);
++            b = put_state(put_state(b, widths[w], 2'b01), 63, 2'b11);
++          end
++          3: begin
++            a = put_state(put_state(a, 63, 2'b10), widths[w] + 1, 2'b00);
++            b = put_state(put_state(b, 63, 2'b00), widths[w] + 1, 2'b11);
++          end
++          default: begin
++            a = {random64() & ~width_mask(widths[w]), random64() & ~width_mask(widths[w])} | a;
++            b = {random64() & ~width_mask(widths[w]), random64() & ~width_mask(widths[w])} | b;
++          end
++        endcase
++        src_a = new_signal(port, bank, a);
++        src_b = new_signal(port, 1 - bank, b);
++        foreach (codes[c]) begin
++          expected = evaluate(codes[c], widths[w], 0, a & {width_mask(widths[w]),
++                              width_mask(widths[w])}, b & {width_mask(widths[w]),
++                              width_mask(widths[w])}, '0);
++          if (evaluate(codes[c], widths[w], 0, a, b, '0) !== expected)
++            check_failed($sformatf("reference model: %s at w = %0d reads bits above the width",
++                                   op_name(codes[c]), widths[w]));
++          build_match(port, codes[c], widths[w], src_a, src_b, random_word(0), pattern == 0);
++          count++;
++        end
++        pair++;
++      end
++
++    // X in a at bit 5 against a known difference at bit 40, against Z in b, and against X
++    // in b with Z in a at bit 63
++    for (int i = 0; i < 3; i++) begin
++      port = pair % PORTS;
++      bank = random_below(2);
++      a = put_state({64'd0, random64()}, 5, 2'b11);
++      b = a;
++      case (i)
++        0: b = put_state(put_state(b, 40, {1'b0, ~a[40]}), 5, 2'b01);
++        1: b = put_state(b, 5, 2'b10);
++        default: a = put_state(a, 63, 2'b10);
++      endcase
++      src_a = new_signal(port, bank, a);
++      src_b = new_signal(port, 1 - bank, b);
++      foreach (codes[c]) begin
++        build_match(port, codes[c], 64, src_a, src_b, random_word(0), 1'b0);
++        count++;
++      end
++      pair++;
++    end
++    return count;
++  endfunction
++
+   task automatic test_operations();
+     bit [4:0] opcodes [$];
+     int widths [6];
+@@ -146,10 +344,20 @@
+     shift_widths = '{64, 64, 64, 64, 64, 48, 33, 63};
+     shift_amounts = '{0, 1, 2, 5, 9, 3, 17, 31};
+     mul_widths = '{64, 33, 64, 32, 40, 64, 28, 36, 64, 17};
+-    for (int code = 0; code <= 24; code++)
++    for (int code = 0; code <= 31; code++)
+       opcodes.push_back(5'(code));
+-    opcodes.push_back(5'h19);
+-    opcodes.push_back(5'h1F);
++
++    // Run the directed case-match operations first, then take their slots again
++    count = build_case_match();
++    $display("[%0t] built %0d case-match operations", $realtime, count);
++    load_program();
++    run_step("case match", 8000, perf);
++    if (perf[31:0] != 32'(count))
++      check_failed($sformatf("case match started %0d operations, expected %0d", perf[31:0],
++                             count));
++    check_state("case match");
++    for (int port = 0; port < PORTS; port++)
++      next_slot[port] = 0;
+ 
+     // Build every opcode at every width, spread over the ports
+     count = 0;
+@@ -185,6 +393,7 @@
+     run_step("operations", 20000, perf);
+     if (perf[31:0] != 32'(count))
+       check_failed($sformatf("operations started %0d, expected %0d", perf[31:0], count));
++    extend_watchdog(60000);
+     check_state("operations");
+   endtask
+ 
+diff --git a/tb/evt_tb_rate.svh b/tb/evt_tb_rate.svh
+index 50c20e4..37b8cfa 100644
+--- a/tb/evt_tb_rate.svh
++++ b/tb/evt_tb_rate.svh
+@@ -285,6 +285,10 @@
+     int tile_max;
+     string names [5];
+     int exact [5];
++    bit [4:0] match_codes [5];
++    int match_slot [5];
++    int match_target [5];
++    int eq_tile;
+ 
+     names = '{"first_entry", "second_entry", "third_entry", "shared_bank",
+               "shared_bank_second_entry"};
+@@ -318,6 +322,17 @@
+     fill_slots = '{filler[3]};
+     a_slot[4] = latency_source(7, fill_ports, fill_slots, 0, b_slot[4]);
+ 
++    // EQ and the case-match codes on port 3, each changed and waking a target on port 2
++    match_codes = '{OP_EQ, OP_CASEZ, OP_CASEX, OP_WEQ, OP_WNE};
++    foreach (match_codes[i]) begin
++      src_a = new_signal(3, 0, random_word(1));
++      src_b = new_signal(3, 1, random_word(1));
++      dst = new_signal(3, i % 2, known_word(64'hFFFF_0000_0000_0000));
++      match_target[i] = latency_target(2, 1'b0);
++      match_slot[i] = add_op(3, match_codes[i], 64, src_a, src_b, 0, dst,
++                             wake_one(1, 2, match_target[i]));
++    end
++
+     // Multiplies of 64 and 32 bits, probed for the tile alone
+     for (int i = 0; i < 2; i++) begin
+       src_a = new_signal(1, 0, random_word(0));
+@@ -341,6 +356,27 @@
+         check_failed($sformatf("%s: wake-up loop took %0d cycles, bound 11", names[c], wakeup));
+       $display("FIGURE wakeup_cycles_%s %0d", names[c], wakeup);
+     end
++
++    // Case-match codes take EQ's tile latency
++    eq_tile = -1;
++    foreach (match_codes[i]) begin
++      probe_step(op_name(match_codes[i]).tolower(), 3, match_slot[i], 2, match_target[i],
++                 tile, wakeup);
++      if (i == 0)
++        eq_tile = tile;
++      else if (tile != eq_tile)
++        check_failed($sformatf("%s: tile latency %0d cycles, EQ's %0d", op_name(match_codes[i]),
++                               tile, eq_tile));
++      if (tile > tile_max)
++        tile_max = tile;
++      if (tile > 6)
++        check_failed($sformatf("%s: tile latency %0d cycles, bound 6", op_name(match_codes[i]),
++                               tile));
++      if (wakeup < 0 || wakeup > 11)
++        check_failed($sformatf("%s: wake-up loop took %0d cycles, bound 11",
++                               op_name(match_codes[i]), wakeup));
++    end
++    $display("FIGURE tile_cycles_case_match %0d", eq_tile);
+     $display("FIGURE tile_cycles_max %0d", tile_max);
+ 
+     probe_step("mul64", 1, mul_slot[0], 1, mul_slot[0], tile, wakeup);
+@@ -369,10 +405,31 @@
+     end
+   endfunction
+ 
++  // The four case-match codes in turn, operands as in the operations test
++  function automatic void case_match_stream(input int port, input int count,
++                                            input bit shared_bank);
++    bit [4:0] codes [4];
++    bit [127:0] a, b;
++    int bank, slot;
++    codes = '{OP_CASEZ, OP_CASEX, OP_WEQ, OP_WNE};
++    for (int i = 0; i < count; i++) begin
++      bank = i % 2;
++      a = random_word(i % 3 == 2 ? 1 : 0);
++      b = random_word(0);
++      match_operands(64, a, b);
++      slot = add_op(port, codes[i % 4], 64, new_signal(port, bank, a),
++                    new_signal(port, shared_bank ? bank : 1 - bank, b), 0,
++                    new_signal(port, (i / 2) % 2, random_word(0)), empty_list(port / 2));
++      wake(port, slot);
++    end
++  endfunction
++
+   task automatic test_placement();
+     bit [127:0] perf;
+     longint opposite_cycles;
+     longint shared_cycles;
++    longint match_opposite_cycles;
++    longint match_shared_cycles;
+     int count;
+     int a, b, dst, slot;
+     bit [35:0] readback;
+@@ -395,6 +452,31 @@
+                              shared_cycles - opposite_cycles, count));
+     check_state("placement banks");
+ 
++    // Case-match codes back to back on port 2, at ADD's rate in opposite banks and one cycle
++    // more an issue in one bank
++    case_match_stream(2, count, 1'b0);
++    load_program();
++    run_step("case match, opposite banks", 4000, perf);
++    match_opposite_cycles = perf[63:32];
++    case_match_stream(2, count, 1'b1);
++    load_program();
++    run_step("case match, one bank", 4000, perf);
++    match_shared_cycles = perf[63:32];
++    $display("FIGURE case_match_opposite_bank_cycles_per_issue %s",
++             ratio_text(match_opposite_cycles, count));
++    $display("FIGURE case_match_same_bank_cycles_per_issue %s",
++             ratio_text(match_shared_cycles, count));
++    if (match_opposite_cycles - opposite_cycles >= longint'(count) / 4 ||
++        opposite_cycles - match_opposite_cycles >= longint'(count) / 4)
++      check_failed($sformatf("case-match stream took %0d cycles in opposite banks, ADD %0d",
++                             match_opposite_cycles, opposite_cycles));
++    if (match_shared_cycles - match_opposite_cycles < longint'(count) * 3 / 4 ||
++        match_shared_cycles - match_opposite_cycles > longint'(count) * 5 / 4)
++      check_failed($sformatf("case match: A and B in one bank cost %0d cycles over %0d issues, %s",
++                             match_shared_cycles - match_opposite_cycles, count,
++                             "not one an issue"));
++    check_state("placement case match");
++
+     // Streams of 64-bit multiplies on every port, paced by op_ready
+     count = 36;
+     for (int port = 0; port < PORTS; port++)
