@@ -24,12 +24,12 @@ ci-function-tile:
 ci-function-top:
 	$(call function_checks,evt_top,$(FUNCTION_TOP_OUT))
 
-# Release 1.1 sources in the patched copy: the lock, design files and bench
-# of both ECO levels. Their coverage and mutants run in make signoff.
-ECO_FUNCTION_CHECKS := lock,design,bench
+# Release 1.1 sources in the patched copy: the lock and design files of both
+# ECO levels, and the bench, which both levels share, once. Their coverage
+# and mutants run in make signoff.
 ci-function-eco:
 	eco/case_match/copy.sh
-	set -o pipefail; for level in evt_tile evt_top; do \
-	    $(SIGNOFF) run signoff/$$level-case_match.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff_function_$$level-case_match \
-	        -j $(SIGNOFF_JOBS) 2>&1 | sed -u "s/^/$$level-case_match: /" || exit 1; \
-	done
+	set -o pipefail; $(SIGNOFF) run signoff/evt_tile-case_match.toml --only lock,design --out build/signoff_function_tile_eco \
+	    -j $(SIGNOFF_JOBS) 2>&1 | sed -u "s/^/evt_tile-case_match: /"
+	set -o pipefail; $(SIGNOFF) run signoff/evt_top-case_match.toml --only lock,design,bench --out build/signoff_function_top_eco \
+	    -j $(SIGNOFF_JOBS) 2>&1 | sed -u "s/^/evt_top-case_match: /"

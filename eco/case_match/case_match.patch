@@ -561,3 +561,35 @@ index 50c20e4..37b8cfa 100644
      // Streams of 64-bit multiplies on every port, paced by op_ready
      count = 36;
      for (int port = 0; port < PORTS; port++)
+diff --git a/tb/evt_top_tb.sv b/tb/evt_top_tb.sv
+index 08d58c6..a1d6b2d 100644
+--- a/tb/evt_top_tb.sv
++++ b/tb/evt_top_tb.sv
+@@ -50,18 +50,18 @@ module evt_top_tb;
+     .scan_out       (scan_out)
+   );
+ 
+-  `include "tb/evt_tb_host.svh"
+-  `include "tb/evt_tb_program.svh"
+-  `include "tb/evt_tb_operations.svh"
+-  `include "tb/evt_tb_rate.svh"
+-  `include "tb/evt_tb_memory_activity.svh"
+-  `include "tb/evt_tb_region.svh"
+-  `include "tb/evt_tb_control.svh"
+-  `include "tb/evt_tb_remote_list.svh"
++  `include "evt_tb_host.svh"
++  `include "evt_tb_program.svh"
++  `include "evt_tb_operations.svh"
++  `include "evt_tb_rate.svh"
++  `include "evt_tb_memory_activity.svh"
++  `include "evt_tb_region.svh"
++  `include "evt_tb_control.svh"
++  `include "evt_tb_remote_list.svh"
+ 
+   // Checkers inside the engine, left out of runs that see only its ports, such as netlist runs
+   `ifndef BENCH_PORTS_ONLY
+-  `include "tb/evt_tb_quiet_window.svh"
++  `include "evt_tb_quiet_window.svh"
+   `endif
+ 
+   // Main clock from +period_ns
