@@ -289,3 +289,29 @@ Rows        y (um)           Pins along the tile's east edge, north to south
 284 to 475  51.37 to 4.62    ``op_data`` and ``res_data`` of word bits 31 to 0
 476 to 489  4.38 to 1.21     ring, resets and scan
 =========== ================ ==============================================================================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the case-match operations (Interfaces and registers, Opcode table) by an ECO on the
+routed release 1.0 databases of both levels. Its outline, pins, pin order, placement of every release
+1.0 cell and clock tree are those of release 1.0, so the die's floorplan, bumps and clock tree do not
+change. Use the two levels of one release together, because a release 1.0 top reads no B for the four
+codes.
+
+``make eco-case-views`` writes the views of both ECO levels, in the same files and forms as release
+1.0's, into ``build/eco/case_match/src/build/views/``. It checks that the tile in the top's merged GDS
+equals the tile ECO's GDS, and sees that check fail against the release 1.0 tile. The top's views
+hold two super-low-threshold cells (``_134699_`` and ``_135049_``, on port 2's queue read address), so
+read the kit's SLVT Liberty and LEF with them.
+
+==================================== ========================= ========================= ==================
+Figure                               Release 1.0, run M        Release 1.1, ECO          Run
+==================================== ========================= ========================= ==================
+Tile ``clk`` insertion at SS, views  215.8 ps                  216.3 ps                  ECO, tile's views
+Tile setup, hold (sign-off)          +28.1 ps, +14.6 ps        +17.4 ps, +14.6 ps        ECO sign-off
+Tile power, virus step               5.894 mW                  6.007 mW                  ECO sign-off
+Top power, virus step                214.5 mW                  215.4 mW                  ECO sign-off
+Drop maps at 1.25 times, virus       top 1.429%, tile 0.455%   top 1.430%, tile 0.455%   ECO, drop maps
+Drop maps at 1.25 times, sustained   top 1.401%, tile 0.423%   top 1.402%, tile 0.423%   ECO, drop maps
+==================================== ========================= ========================= ==================

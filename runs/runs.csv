@@ -50,3 +50,8 @@ top-trial-k,evt_top,routed repair in the flow's view,-10.0,not recorded,9.6,625,
 top-trial-l,evt_top,routed repair in the flow's view,0.2,0,9.6,625,0,not measured,2026-12-21-closing-run.rst
 tile-closing-m,evt_tile,sign-off,28.08,0,14.58,0,0,4596,2026-12-21-closing-run.rst
 top-closing-m,evt_top,sign-off,10.48,0,9.12,625,0,26460,2026-12-21-closing-run.rst
+tile-eco-trial-a,evt_tile,ECO repair in the flow's view (INVx2 taps),-2.0,not recorded,14.9,not measured,0,not measured,2026-12-21-case-match-eco.rst
+top-eco-trial-a,evt_top,ECO route in the flow's view (read data met at the macro),-122.5,not recorded,9.6,not measured,0,not measured,2026-12-21-case-match-eco.rst
+top-eco-trial-b,evt_top,ECO repair in the flow's view (before the super-low swaps),-0.03,not recorded,9.6,not measured,0,not measured,2026-12-21-case-match-eco.rst
+tile-eco-case,evt_tile,sign-off of the case-match ECO,17.38,0,14.58,not measured,0,4658,2026-12-21-case-match-eco.rst
+top-eco-case,evt_top,sign-off of the case-match ECO,9.45,0,9.12,764 in a whole-die global route (513 for release 1.0),0,26464,2026-12-21-case-match-eco.rst
