@@ -166,7 +166,7 @@ signoff-own:
 # Release 1.1: the case-match ECO of both levels on release 1.0's routed
 # databases, their views and overflow, the tile ECO's sign-off, and then the
 # top ECO's beside the own checks of both ECO levels in the patched copy
-.PHONY: signoff-eco signoff-eco-layout signoff-eco-tile-check signoff-eco-top-check signoff-eco-own release-eco
+.PHONY: signoff-eco signoff-eco-layout signoff-eco-tile-check signoff-eco-top-check signoff-eco-own release-eco release-eco-tile release-eco-top
 signoff-eco:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-eco-layout || echo "layout of the case-match ECO" >> $(SIGNOFF_LOGS)/failed
@@ -196,9 +196,14 @@ signoff-eco-own:
 	done
 
 # The release bars on both ECO levels, after make signoff
-release-eco:
-	$(SIGNOFF) run signoff/evt_tile-case_match.toml --release --out build/signoff_release_tile_eco -j $(SIGNOFF_THREADS) \
+release-eco: release-eco-tile release-eco-top
+
+# Each can start as soon as its level's sign-off in `make signoff` has ended
+release-eco-tile:
+	$(SIGNOFF) run signoff/evt_tile-case_match.toml --release --out build/signoff_release_tile_eco -j $(SIGNOFF_SIDE_THREADS) \
 	    > $(SIGNOFF_LOGS)/release-evt_tile-case_match.log 2>&1; tail -3 $(SIGNOFF_LOGS)/release-evt_tile-case_match.log
+
+release-eco-top:
 	$(SIGNOFF) run signoff/evt_top-case_match.toml --release --out build/signoff_release_top_eco -j $(SIGNOFF_THREADS) \
 	    > $(SIGNOFF_LOGS)/release-evt_top-case_match.log 2>&1; tail -3 $(SIGNOFF_LOGS)/release-evt_top-case_match.log
 
