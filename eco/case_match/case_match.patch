@@ -189,7 +189,7 @@ index 16beb07..c178a5a 100644
          endcase
      end
 diff --git a/tb/evt_tb_operations.svh b/tb/evt_tb_operations.svh
-index 147d06c..e00372f 100644
+index 147d06c..1c640f2 100644
 --- a/tb/evt_tb_operations.svh
 +++ b/tb/evt_tb_operations.svh
 @@ -70,6 +70,10 @@
@@ -203,7 +203,7 @@ index 147d06c..e00372f 100644
        OP_SHL, OP_SHR, OP_SRA:
          b = shift_amount(width, variant);
        OP_SLICE, OP_CAT: begin
-@@ -131,6 +135,200 @@
+@@ -131,6 +135,247 @@
      wake(port, slot);
    endfunction
  
@@ -401,10 +401,65 @@ index 147d06c..e00372f 100644
 +    return count;
 +  endfunction
 +
++  // CEQ at widths over 32 on every port, and so on every tile, since port p issues to tile p.
++  // Each width has equal words, then words one value bit apart and one unknown bit apart at
++  // bit 32, at a middle bit that moves with the port, or at bit 63.
++  function automatic int build_case_equal();
++    int widths [3];
++    int positions [3];
++    bit [63:0] mask;
++    bit [127:0] a, b, result, expected;
++    int bank, src_a, src_b, position, count;
++
++    widths = '{33, 48, 64};
++    count = 0;
++    for (int port = 0; port < PORTS; port++) begin
++      positions = '{32, 33 + 2 * port, 63};
++      foreach (widths[w]) begin
++        mask = width_mask(widths[w]);
++        position = positions[w];
++        bank = random_below(2);
++        a = random_word(1);
++        a = put_state(a, position, {1'b0, a[position]});
++        src_a = new_signal(port, bank, a);
++        for (int k = 0; k < 3; k++) begin
++          // Copy a, with fresh bits above the width
++          b = {(a[127:64] & mask) | (random64() & ~mask), (a[63:0] & mask) | (random64() & ~mask)};
++          if (k == 1)
++            b[position] = ~b[position];
++          else if (k == 2)
++            b[64 + position] = 1'b1;
++
++          // Check the model, then queue the operation
++          result = evaluate(OP_CEQ, widths[w], 0, a, b, '0);
++          expected = one_bit(k == 0, 1'b0);
++          if (result !== expected)
++            check_failed($sformatf("reference model: CEQ of %s and %s gives %s, expected %s",
++                                   state_text(a, widths[w]), state_text(b, widths[w]),
++                                   state_text(result, 1), state_text(expected, 1)));
++          src_b = new_signal(port, 1 - bank, b);
++          wake(port, add_op(port, OP_CEQ, widths[w], src_a, src_b, 0,
++                            new_signal(port, random_below(2), random_word(0)),
++                            empty_list(port / 2)));
++          count++;
++        end
++      end
++    end
++    return count;
++  endfunction
++
    task automatic test_operations();
      bit [4:0] opcodes [$];
      int widths [6];
-@@ -146,10 +344,20 @@
+@@ -139,6 +384,7 @@
+     int shift_amounts [8];
+     int mul_widths [10];
+     int count;
++    int equal_count;
+     bit [127:0] perf;
+ 
+     widths = '{1, 7, 32, 33, 63, 64};
+@@ -146,10 +392,23 @@
      shift_widths = '{64, 64, 64, 64, 64, 48, 33, 63};
      shift_amounts = '{0, 1, 2, 5, 9, 3, 17, 31};
      mul_widths = '{64, 33, 64, 32, 40, 64, 28, 36, 64, 17};
@@ -414,9 +469,12 @@ index 147d06c..e00372f 100644
 -    opcodes.push_back(5'h19);
 -    opcodes.push_back(5'h1F);
 +
-+    // Run the directed case-match operations first, then take their slots again
++    // Run the directed case-match and CEQ operations first, then take their slots again
 +    count = build_case_match();
 +    $display("[%0t] built %0d case-match operations", $realtime, count);
++    equal_count = build_case_equal();
++    $display("[%0t] built %0d case-equality operations", $realtime, equal_count);
++    count += equal_count;
 +    load_program();
 +    run_step("case match", 8000, perf);
 +    if (perf[31:0] != 32'(count))
@@ -428,7 +486,7 @@ index 147d06c..e00372f 100644
  
      // Build every opcode at every width, spread over the ports
      count = 0;
-@@ -185,6 +393,7 @@
+@@ -185,6 +444,7 @@
      run_step("operations", 20000, perf);
      if (perf[31:0] != 32'(count))
        check_failed($sformatf("operations started %0d, expected %0d", perf[31:0], count));
