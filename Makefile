@@ -164,13 +164,16 @@ signoff-own:
 	$(call signoff_own,$(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP))
 
 # Release 1.1: the case-match ECO of both levels on release 1.0's routed
-# databases, their views and overflow, the tile ECO's sign-off, and then the
-# top ECO's beside the own checks of both ECO levels in the patched copy
+# databases, their views and overflow, the tile ECO's sign-off beside its
+# release run, and then the top ECO's release run beside the own checks of
+# both ECO levels in the patched copy. The top's release run is its sign-off
+# too, since it runs every check with the release bars on top, and a second
+# whole run of the top would take two more hours.
 .PHONY: signoff-eco signoff-eco-layout signoff-eco-tile-check signoff-eco-top-check signoff-eco-own release-eco release-eco-tile release-eco-top
 signoff-eco:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-eco-layout || echo "layout of the case-match ECO" >> $(SIGNOFF_LOGS)/failed
-	$(MAKE) signoff-eco-tile-check
+	$(MAKE) -j 2 signoff-eco-tile-check release-eco-tile
 	$(MAKE) -j 2 signoff-eco-top-check signoff-eco-own
 
 signoff-eco-layout:
@@ -184,7 +187,7 @@ signoff-eco-tile-check:
 	    [ $$status -eq 0 ] || echo "sign-off of evt_tile-case_match" >> $(SIGNOFF_LOGS)/failed
 
 signoff-eco-top-check:
-	-$(SIGNOFF) run signoff/evt_top-case_match.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top-case_match.log 2>&1; \
+	-$(SIGNOFF) run signoff/evt_top-case_match.toml --release --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top-case_match.log 2>&1; \
 	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_top-case_match.log; \
 	    [ $$status -eq 0 ] || echo "sign-off of evt_top-case_match" >> $(SIGNOFF_LOGS)/failed
 
@@ -195,17 +198,21 @@ signoff-eco-own:
 	        || { tail -5 $(SIGNOFF_LOGS)/eco-$$target.log; echo "$$target of the case-match ECO" >> $(SIGNOFF_LOGS)/failed; }; \
 	done
 
-# The release bars on both ECO levels, after make signoff
+# The release bars on both ECO levels. make signoff runs the tile's and
+# the top's; release-eco-top repeats the top's in a folder of its own.
 release-eco: release-eco-tile release-eco-top
 
-# Each can start as soon as its level's sign-off in `make signoff` has ended
 release-eco-tile:
-	$(SIGNOFF) run signoff/evt_tile-case_match.toml --release --out build/signoff_release_tile_eco -j $(SIGNOFF_SIDE_THREADS) \
-	    > $(SIGNOFF_LOGS)/release-evt_tile-case_match.log 2>&1; tail -3 $(SIGNOFF_LOGS)/release-evt_tile-case_match.log
+	-$(SIGNOFF) run signoff/evt_tile-case_match.toml --release --out build/signoff_release_tile_eco -j $(SIGNOFF_SIDE_THREADS) \
+	    > $(SIGNOFF_LOGS)/release-evt_tile-case_match.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_LOGS)/release-evt_tile-case_match.log; \
+	    [ $$status -eq 0 ] || echo "release run of evt_tile-case_match" >> $(SIGNOFF_LOGS)/failed
 
 release-eco-top:
-	$(SIGNOFF) run signoff/evt_top-case_match.toml --release --out build/signoff_release_top_eco -j $(SIGNOFF_THREADS) \
-	    > $(SIGNOFF_LOGS)/release-evt_top-case_match.log 2>&1; tail -3 $(SIGNOFF_LOGS)/release-evt_top-case_match.log
+	-$(SIGNOFF) run signoff/evt_top-case_match.toml --release --out build/signoff_release_top_eco -j $(SIGNOFF_THREADS) \
+	    > $(SIGNOFF_LOGS)/release-evt_top-case_match.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_LOGS)/release-evt_top-case_match.log; \
+	    [ $$status -eq 0 ] || echo "release run of evt_top-case_match" >> $(SIGNOFF_LOGS)/failed
 
 # Scan shift through the final layout of each level, and its failing case
 tile-scan-final:
