@@ -165,16 +165,17 @@ signoff-own:
 
 # Release 1.1: the case-match ECO of both levels on release 1.0's routed
 # databases, their views and overflow, the tile ECO's sign-off beside its
-# release run, and then the top ECO's release run beside the own checks of
-# both ECO levels in the patched copy. The top's release run is its sign-off
-# too, since it runs every check with the release bars on top, and a second
-# whole run of the top would take two more hours.
+# release run, the top ECO's sign-off beside the own checks of both ECO
+# levels in the patched copy, and last the top ECO's release run. A release
+# run compares its figures with the record and can't write it, so the top
+# needs both runs.
 .PHONY: signoff-eco signoff-eco-layout signoff-eco-tile-check signoff-eco-top-check signoff-eco-own release-eco release-eco-tile release-eco-top
 signoff-eco:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-eco-layout || echo "layout of the case-match ECO" >> $(SIGNOFF_LOGS)/failed
 	$(MAKE) -j 2 signoff-eco-tile-check release-eco-tile
 	$(MAKE) -j 2 signoff-eco-top-check signoff-eco-own
+	$(MAKE) release-eco-top
 
 signoff-eco-layout:
 	$(MAKE) eco-case-layout
@@ -187,7 +188,7 @@ signoff-eco-tile-check:
 	    [ $$status -eq 0 ] || echo "sign-off of evt_tile-case_match" >> $(SIGNOFF_LOGS)/failed
 
 signoff-eco-top-check:
-	-$(SIGNOFF) run signoff/evt_top-case_match.toml --release --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top-case_match.log 2>&1; \
+	-$(SIGNOFF) run signoff/evt_top-case_match.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top-case_match.log 2>&1; \
 	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_top-case_match.log; \
 	    [ $$status -eq 0 ] || echo "sign-off of evt_top-case_match" >> $(SIGNOFF_LOGS)/failed
 
@@ -198,8 +199,7 @@ signoff-eco-own:
 	        || { tail -5 $(SIGNOFF_LOGS)/eco-$$target.log; echo "$$target of the case-match ECO" >> $(SIGNOFF_LOGS)/failed; }; \
 	done
 
-# The release bars on both ECO levels. make signoff runs the tile's and
-# the top's; release-eco-top repeats the top's in a folder of its own.
+# The release bars on both ECO levels, which make signoff runs too
 release-eco: release-eco-tile release-eco-top
 
 release-eco-tile:
