@@ -189,7 +189,7 @@ index 16beb07..c178a5a 100644
          endcase
      end
 diff --git a/tb/evt_tb_operations.svh b/tb/evt_tb_operations.svh
-index 147d06c..1c640f2 100644
+index 147d06c..7502938 100644
 --- a/tb/evt_tb_operations.svh
 +++ b/tb/evt_tb_operations.svh
 @@ -70,6 +70,10 @@
@@ -203,7 +203,7 @@ index 147d06c..1c640f2 100644
        OP_SHL, OP_SHR, OP_SRA:
          b = shift_amount(width, variant);
        OP_SLICE, OP_CAT: begin
-@@ -131,6 +135,247 @@
+@@ -131,6 +135,301 @@
      wake(port, slot);
    endfunction
  
@@ -448,18 +448,73 @@ index 147d06c..1c640f2 100644
 +    return count;
 +  endfunction
 +
++  // LTS on every port, with a negative a whose bit 4 is clear. Over a width of 4, a wrong
++  // sign fill at bit 4 shows only for b from a + 1 to a + 16, and at 4 or less only for b
++  // from a - 16 to a, so random operands rarely find it. The low bits 101110 of a keep a
++  // negative at widths 2, 3, 4, 6, 37 and 64 and leave b = a + 1 and a + 16 free of
++  // carries, and at 4 or less b = a + 16 reads as a.
++  function automatic int build_signed_compare();
++    longint offsets [3];
++    int widths [6];
++    int steps [6];
++    int sources [3];
++    bit [63:0] base;
++    bit [127:0] b, old, result, expected;
++    longint signed a_signed, b_signed;
++    int a_bank, bank, width, count;
++
++    offsets = '{0, 1, 16};
++    widths = '{64, 37, 6, 4, 3, 2};
++    steps = '{2, 1, 2, 0, 1, 2};
++    count = 0;
++    for (int port = 0; port < PORTS; port++) begin
++      // Vary the middle bits by port, and place a in one bank and the b words in the other
++      base = 64'h9E37_79B9_7F4A_7C15 * 64'(port + 1);
++      base = (base & ~64'h8000_0010_0000_003F) | 64'h8000_0010_0000_002E;
++      a_bank = port % 2;
++      sources[0] = new_signal(port, a_bank, known_word(base));
++      for (int k = 1; k < 3; k++)
++        sources[k] = new_signal(port, 1 - a_bank, known_word(base + 64'(offsets[k])));
++
++      foreach (widths[i]) begin
++        width = widths[i];
++        b = known_word(base + 64'(offsets[steps[i]]));
++
++        // Check the model against a sign extension by shifts
++        a_signed = longint'(base << (64 - width)) >>> (64 - width);
++        b_signed = longint'(b[63:0] << (64 - width)) >>> (64 - width);
++        expected = one_bit(a_signed < b_signed, 1'b0);
++        result = evaluate(OP_LTS, width, 0, known_word(base), b, '0);
++        if (result !== expected)
++          check_failed($sformatf("reference model: LTS of %s and %s gives %s, expected %s",
++                                 state_text(known_word(base), width), state_text(b, width),
++                                 state_text(result, 1), state_text(expected, 1)));
++
++        // Queue it, the old value equal to the result on every second case, and the first
++        // four results in a's bank, so the banks share the new words
++        old = (i % 2 == 0) ? expected : one_bit(~expected[0], 1'b0);
++        bank = (i < 4) ? a_bank : 1 - a_bank;
++        wake(port, add_op(port, OP_LTS, width, sources[0], sources[steps[i]], 0,
++                          new_signal(port, bank, old), empty_list(port / 2)));
++        count++;
++      end
++    end
++    return count;
++  endfunction
++
    task automatic test_operations();
      bit [4:0] opcodes [$];
      int widths [6];
-@@ -139,6 +384,7 @@
+@@ -139,6 +438,8 @@
      int shift_amounts [8];
      int mul_widths [10];
      int count;
 +    int equal_count;
++    int compare_count;
      bit [127:0] perf;
  
      widths = '{1, 7, 32, 33, 63, 64};
-@@ -146,10 +392,23 @@
+@@ -146,10 +447,31 @@
      shift_widths = '{64, 64, 64, 64, 64, 48, 33, 63};
      shift_amounts = '{0, 1, 2, 5, 9, 3, 17, 31};
      mul_widths = '{64, 33, 64, 32, 40, 64, 28, 36, 64, 17};
@@ -469,24 +524,32 @@ index 147d06c..1c640f2 100644
 -    opcodes.push_back(5'h19);
 -    opcodes.push_back(5'h1F);
 +
-+    // Run the directed case-match and CEQ operations first, then take their slots again
++    // Run the directed case-match, CEQ and LTS operations first, then take their slots again
 +    count = build_case_match();
 +    $display("[%0t] built %0d case-match operations", $realtime, count);
 +    equal_count = build_case_equal();
 +    $display("[%0t] built %0d case-equality operations", $realtime, equal_count);
 +    count += equal_count;
++    compare_count = build_signed_compare();
++    $display("[%0t] built %0d signed-compare operations", $realtime, compare_count);
++    count += compare_count;
 +    load_program();
 +    run_step("case match", 8000, perf);
 +    if (perf[31:0] != 32'(count))
 +      check_failed($sformatf("case match started %0d operations, expected %0d", perf[31:0],
 +                             count));
 +    check_state("case match");
-+    for (int port = 0; port < PORTS; port++)
++
++    // Reuse the signal words as well, all of them compared above, or the banks can fill
++    for (int port = 0; port < PORTS; port++) begin
 +      next_slot[port] = 0;
++      next_signal[port][0] = 0;
++      next_signal[port][1] = 0;
++    end
  
      // Build every opcode at every width, spread over the ports
      count = 0;
-@@ -185,6 +444,7 @@
+@@ -185,6 +507,7 @@
      run_step("operations", 20000, perf);
      if (perf[31:0] != 32'(count))
        check_failed($sformatf("operations started %0d, expected %0d", perf[31:0], count));
