@@ -189,7 +189,7 @@ index 16beb07..c178a5a 100644
          endcase
      end
 diff --git a/tb/evt_tb_operations.svh b/tb/evt_tb_operations.svh
-index 147d06c..7502938 100644
+index 147d06c..71554c3 100644
 --- a/tb/evt_tb_operations.svh
 +++ b/tb/evt_tb_operations.svh
 @@ -70,6 +70,10 @@
@@ -203,7 +203,7 @@ index 147d06c..7502938 100644
        OP_SHL, OP_SHR, OP_SRA:
          b = shift_amount(width, variant);
        OP_SLICE, OP_CAT: begin
-@@ -131,6 +135,301 @@
+@@ -131,6 +135,376 @@
      wake(port, slot);
    endfunction
  
@@ -502,19 +502,96 @@ index 147d06c..7502938 100644
 +    return count;
 +  endfunction
 +
++  // RAND and ROR on every port, with one of four pairs of fixed words by port. Every pair
++  // gives a RAND of 0 and a ROR of 1 on its port, and so on its tile, and the pairs together
++  // give 0, 1 and X from each at widths 1, 64 and a middle width that moves with the port.
++  // No random number is drawn here.
++  function automatic int build_reduction();
++    int sources [4][6];
++    int sizes [4][6];
++    bit [1:0] results [4][6];
++    bit [4:0] codes [6];
++    int widths [3];
++    int addresses [2];
++    bit [127:0] words [2];
++    bit [127:0] result, expected, old;
++    int pair, bank, width, count;
++
++    // Source word (0 RAND word, 1 ROR word), width (0 one bit, 1 middle, 2 full) and result
++    // as {unknown, value} of each operation of each pair
++    codes = '{OP_RAND, OP_RAND, OP_RAND, OP_ROR, OP_ROR, OP_ROR};
++    sources = '{'{0, 0, 0, 1, 1, 1}, '{0, 0, 1, 1, 1, 0}, '{0, 0, 1, 1, 1, 0}, '{0, 0, 0, 1, 1, 1}};
++    sizes = '{'{0, 1, 2, 0, 1, 2}, '{1, 2, 2, 1, 2, 2}, '{0, 2, 1, 0, 2, 1}, '{0, 1, 2, 0, 1, 2}};
++    results = '{'{2'b00, 2'b00, 2'b00, 2'b01, 2'b01, 2'b01},
++                '{2'b01, 2'b11, 2'b00, 2'b00, 2'b11, 2'b01},
++                '{2'b01, 2'b01, 2'b00, 2'b00, 2'b00, 2'b01},
++                '{2'b11, 2'b11, 2'b00, 2'b11, 2'b11, 2'b01}};
++    count = 0;
++    for (int port = 0; port < PORTS; port++) begin
++      pair = port % 4;
++      widths = '{1, 33 + 2 * port, 64};
++
++      // Pick the words: one known bit among X, one X or Z just above the middle width,
++      // all ones and all zeros, or X or Z at bit 0 with the other value at bit 63
++      case (pair)
++        0: begin
++          words[0] = put_state({128{1'b1}}, 0, 2'b00);
++          words[1] = put_state({128{1'b1}}, 0, 2'b01);
++        end
++        1: begin
++          words[0] = put_state(known_word('1), widths[1], 2'b11);
++          words[1] = put_state(known_word('0), widths[1], 2'b10);
++        end
++        2: begin
++          words[0] = known_word('1);
++          words[1] = known_word('0);
++        end
++        default: begin
++          words[0] = put_state(put_state(known_word('1), 0, 2'b11), 63, 2'b00);
++          words[1] = put_state(put_state(known_word('0), 0, 2'b10), 63, 2'b01);
++        end
++      endcase
++      bank = port % 2;
++      addresses[0] = new_signal(port, bank, words[0]);
++      addresses[1] = new_signal(port, 1 - bank, words[1]);
++
++      foreach (codes[i]) begin
++        width = widths[sizes[pair][i]];
++
++        // Check the model against the table
++        expected = one_bit(results[pair][i][0], results[pair][i][1]);
++        result = evaluate(codes[i], width, 0, words[sources[pair][i]], '0, '0);
++        if (result !== expected)
++          check_failed($sformatf("reference model: %s of %s at w = %0d gives %s, expected %s",
++                                 op_name(codes[i]), state_text(words[sources[pair][i]], width),
++                                 width, state_text(result, 1), state_text(expected, 1)));
++
++        // Queue it, the old value equal to the result on every second operation and
++        // otherwise moved to another state at bit 0
++        old = (i % 2 == 0) ? expected : expected ^ {63'd0, 1'b1, 63'd0, 1'b1};
++        wake(port, add_op(port, codes[i], width, addresses[sources[pair][i]], 0, 0,
++                          new_signal(port, i % 2, old), empty_list(port / 2)));
++        count++;
++      end
++    end
++    return count;
++  endfunction
++
    task automatic test_operations();
      bit [4:0] opcodes [$];
      int widths [6];
-@@ -139,6 +438,8 @@
+@@ -139,6 +513,10 @@
      int shift_amounts [8];
      int mul_widths [10];
      int count;
 +    int equal_count;
 +    int compare_count;
++    int reduction_count;
++    bit [63:0] saved_state;
      bit [127:0] perf;
  
      widths = '{1, 7, 32, 33, 63, 64};
-@@ -146,10 +447,31 @@
+@@ -146,10 +524,41 @@
      shift_widths = '{64, 64, 64, 64, 64, 48, 33, 63};
      shift_amounts = '{0, 1, 2, 5, 9, 3, 17, 31};
      mul_widths = '{64, 33, 64, 32, 40, 64, 28, 36, 64, 17};
@@ -524,7 +601,8 @@ index 147d06c..7502938 100644
 -    opcodes.push_back(5'h19);
 -    opcodes.push_back(5'h1F);
 +
-+    // Run the directed case-match, CEQ and LTS operations first, then take their slots again
++    // Run the directed case-match, CEQ, LTS, RAND and ROR operations first, then take their
++    // slots again
 +    count = build_case_match();
 +    $display("[%0t] built %0d case-match operations", $realtime, count);
 +    equal_count = build_case_equal();
@@ -534,6 +612,15 @@ index 147d06c..7502938 100644
 +    $display("[%0t] built %0d signed-compare operations", $realtime, compare_count);
 +    count += compare_count;
 +    load_program();
++
++    // Load the reductions on their own and restore the random state after them. The load
++    // draws a filler for every queue word, and the main step's operands must not move.
++    reduction_count = build_reduction();
++    $display("[%0t] built %0d reduction operations", $realtime, reduction_count);
++    count += reduction_count;
++    saved_state = random_state;
++    load_program();
++    random_state = saved_state;
 +    run_step("case match", 8000, perf);
 +    if (perf[31:0] != 32'(count))
 +      check_failed($sformatf("case match started %0d operations, expected %0d", perf[31:0],
@@ -549,7 +636,7 @@ index 147d06c..7502938 100644
  
      // Build every opcode at every width, spread over the ports
      count = 0;
-@@ -185,6 +507,7 @@
+@@ -185,6 +594,7 @@
      run_step("operations", 20000, perf);
      if (perf[31:0] != 32'(count))
        check_failed($sformatf("operations started %0d, expected %0d", perf[31:0], count));
