@@ -5,8 +5,8 @@ Release 1.1 adds CASEZ, CASEX, WEQ and WNE (codes 0x19 to 0x1C) as a functional 
 databases of release 1.0. This record covers the ECO of both levels, built on the release 1.0
 databases of run M (``make signoff`` of commit ``949203d``, whose layout scripts are unchanged since),
 the trials that shaped the scripts, and the sign-off of both ECO levels. Figures are from the runs
-named in each table; the ``make signoff`` that builds release 1.0 and then the ECO from a fresh
-checkout has not been run yet.
+named in each table. Run N, the ``make signoff`` that builds release 1.0 and then the ECO from a
+fresh checkout, has its own record and repeated these figures.
 
 The change
 ----------
@@ -24,8 +24,14 @@ step (the interface guide's example both ways, every pair of states at bit w-1 a
 patterns above the width, the change flag against old values that differ in one bit) and sweeps all
 32 codes at six widths. The placement run issues the four codes back to back on port 2 at the peak
 rate, with A and B in opposite banks and in one bank, and the latency run times them against EQ. All
-twelve runs take 22.6 s in Verilator (18.7 s before). On the release 1.0 RTL the operations run fails
+twelve runs took 22.6 s in Verilator (18.7 s before). On the release 1.0 RTL the operations run fails
 800 checks, placement fails its rate check and latency fails four results.
+
+A later addition to the directed step runs CEQ at widths 33, 48 and 64 on every port, and so on every
+tile: equal words, words one value bit apart and words one unknown bit apart, at bit 32, at a middle
+bit that moves with the port, or at bit 63, with the bits above the width drawn apart (72 operations;
+the operations run went from 70,594 to 75,754 cycles). It answers the top mutant described under
+Results.
 
 ECO method
 ----------
@@ -152,10 +158,20 @@ threshold swaps won back what was not already low-threshold. The tile's other pa
 
 At the tile, the mutants that survive are those of release 1.0, and none of the changed lines. At the
 top, the draw moved with the changed files' text, and one new survivor is in release 1.0's logic:
-bit 32 of ``a_value ^ b_value`` stuck at 1 in CEQ's compare in ``u_tile_3``, which no run catches
-because no CEQ of a width over 32 with equal words runs on port 3. It wants a better test (CEQ at
-every width on every port), which is not written yet; the bars hold at 90.0% and 85.0%. Both levels'
-coverage reached every new line and branch.
+bit 32 of ``a_value ^ b_value`` stuck at 1 in CEQ's compare in ``u_tile_3``, which no run caught
+because no CEQ of a width over 32 with equal words ran on port 3; the bars held at 90.0% and 85.0%.
+Both levels' coverage reached every new line and branch.
+
+The CEQ cases (The change) answer it. A copy of the patched RTL with that bit stuck at 1 in tile 3
+fails the operations run::
+
+    MISMATCH case match: signal 3:027 is 00000000000000000000000000000000, model 00000000000000000000000000000001
+    BENCH FAIL 7 checks failed, first: case match: signal 3:027 is ...
+
+So do bits 33 and 63 stuck at 1, the unknown plane's bits 32, 33 and 63 stuck at 1, bit 32 stuck at 1
+in each other tile, and bits 32, 39 and 63 of either plane stuck at 0 in tile 3. A bit stuck at 0 is
+caught only where a case flips that bit (32, 63 and one middle bit a port), and bit 33 stuck at 0 in
+tile 3 survives the run. Run N's draw, with these cases in the bench, is in that run's record.
 
 The top's setup slack at sign-off went from +10.5 to +9.4 ps on the path from ``u_port_0``'s result
 stage to ``u_memory.request_dst[7]``, which no ECO cell or net touches; the router's repairs moved its
@@ -231,9 +247,8 @@ among them.
 Not run
 -------
 
-The ``make signoff`` that builds release 1.0 and then the ECO from a fresh checkout with an empty
-build folder has not run; every ECO figure above comes from the ECO scripts run on run M's release
-1.0 databases, with the layout scripts of release 1.0 unchanged since run M. The release run of the
-top ECO has not run. The tile ECO's release run passed (SIGNOFF PASS on 29 checks). The tile ECO's
-figures in ``runs/signoff.csv`` come from a second whole run with ``--record``, after the record of
-the first had been reverted by mistake; both runs gave the same figures.
+Every ECO figure above comes from the ECO scripts run on run M's release 1.0 databases, with the
+layout scripts of release 1.0 unchanged since run M. Run N repeated them from a fresh checkout (its
+own record). The tile ECO's figures in ``runs/signoff.csv`` come from a second whole run with
+``--record``, after the record of the first had been reverted by mistake; both runs gave the same
+figures.
