@@ -315,3 +315,6 @@ Top power, virus step                214.5 mW                  215.4 mW         
 Drop maps at 1.25 times, virus       top 1.429%, tile 0.455%   top 1.430%, tile 0.455%   ECO, drop maps
 Drop maps at 1.25 times, sustained   top 1.401%, tile 0.423%   top 1.402%, tile 0.423%   ECO, drop maps
 ==================================== ========================= ========================= ==================
+
+Run N, the ``make signoff`` of release 1.1 from a fresh checkout, rebuilt release 1.0 and the ECO and
+gave the same figures, and the release runs of both ECO levels end SIGNOFF PASS.

@@ -30,6 +30,7 @@ Top ECO sign-off                             stopped at     SIGNOFF ERROR (below
                                              once
 Top ECO release run, beside the ECO's own    147 min        SIGNOFF PASS, 31 checks
 checks
+Own checks of both ECO levels                162 min        all pass; drop maps as the ECO record
 =========================================== =============== ===================================
 
 Release 1.0 took 204 minutes here from the start to the end of its own checks, against 125 in run M
@@ -66,7 +67,9 @@ hold (+28.077 and +14.576 ps, and +17.4 and +14.6 ps after the ECO), the top's (
 power (5.894 mW in the tile, 214.48 mW at the top), the flat check (+0.1 ps setup at SS, 239 drivers
 without parasitics, all accepted), the ECO's cells (748 and 40 added, 11 and 2 resized, none moved),
 the repair stages' slacks (tile -3.7 to +6.0 ps, top -0.0 to +3.8 ps in the flow's view) and the
-overflow summary (295 and 511 tracks within 30 um of the spine's centre line, release 1.0 and ECO).
+overflow summary (295 and 511 tracks within 30 um of the spine's centre line, release 1.0 and ECO),
+and the ECO's drop maps at 1.25 times (top 1.430% virus and 1.402% sustained, tile 0.455% and
+0.423%).
 The sign-off records of release 1.0 and of the tile ECO rewrote ``runs/signoff.csv`` with the same
 values.
 

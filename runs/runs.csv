@@ -58,3 +58,4 @@ top-eco-case,evt_top,sign-off of the case-match ECO,9.45,0,9.12,764 in a whole-d
 tile-run-n,evt_tile,sign-off (make signoff of release 1.1),28.08,0,14.58,0 (5 edges over the adjusted capacity),0,4596,2026-12-21-release-1.1-run.rst
 top-run-n,evt_top,sign-off (make signoff of release 1.1),10.48,0,9.12,625,0,26460,2026-12-21-release-1.1-run.rst
 tile-eco-run-n,evt_tile,sign-off and release run of the case-match ECO,17.38,0,14.58,not measured,0,4658,2026-12-21-release-1.1-run.rst
+top-eco-run-n,evt_top,release run of the case-match ECO,9.45,0,9.12,764 in a whole-die global route (513 for release 1.0),0,26464,2026-12-21-release-1.1-run.rst
