@@ -531,16 +531,15 @@ The ECO is made as follows:
   of the changed registers (the first stage's bit 0 and its flags at the tile, each port's ``rem_b``
   at the top) to the new logic. Equivalence of each level with the resynthesized patched RTL is
   proved at sign-off.
-- The tile's change reads the operand registers through an inverter placed beside each, which
-  restores the value from the scan flop's inverted output and keeps the new loads off the operand
-  nets that the adder and shifter time. Each port's five cells at the top stand beside its issue
-  registers, where the nets they read already run.
+- The tile's change reads the operand registers' inverted outputs (the scan flops' QN nets), and
+  its mapping folds the inversion into its first gates. Each port's five cells at the top stand
+  beside its issue registers, where the nets they read already run.
 - New cells stand only where fillers stood. Every filler is taken out while the new cells are
   legalized around the locked release 1.0 cells, those that no new cell covers are put back in their
   places, and the sites left beside the new cells are filled after routing.
 - No release 1.0 cell moves. A release 1.0 cell is resized only within its own footprint, by a swap
-  from the regular to the low threshold flavour on paths that the change left short of their target.
-  No SLVT cell is used.
+  from the regular to the low threshold flavour on paths that the change left short of their target,
+  and at the top also from the low to the super-low threshold flavour.
 - The touched nets are routed incrementally, globally and then in detail, on the layers and margins
   of the level's own flow.
 - The top's ECO takes the tile ECO's views. The tile in the top's merged GDS is checked equal to the

@@ -252,3 +252,32 @@ layout scripts of release 1.0 unchanged since run M. Run N repeated them from a 
 own record). The tile ECO's figures in ``runs/signoff.csv`` come from a second whole run with
 ``--record``, after the record of the first had been reverted by mistake; both runs gave the same
 figures.
+
+Taps on the QN nets
+-------------------
+
+The tile's change first read each of its 261 operand register bits through an inverter placed
+beside the register, which gave back the true value from the scan flop's QN. In release 1.1.1 the
+change module takes the inverted words as its inputs and inverts them itself, so that synthesis
+folds the inversion into the first gates, and each input connects straight to the register's QN net.
+The trial ran the tile ECO on run N's release 1.0 tile database, and sign-off's ``frozen`` and
+``slack`` checks on the result (``signoff run ... --only slack,goals,frozen``, in a build of its
+own; the goals check there stopped on the bench figures, which that run does not make).
+
+============================= ============================= =============================
+Tile ECO                      Inverter taps (release 1.1)    QN nets (release 1.1.1)
+============================= ============================= =============================
+Cells added                   748 (487 mapped, 261           563 (mapped)
+                              inverters)
+Setup, flow's view at SS      -3.7 ps, +6.0 ps after         -20.8 ps, +8.0 ps after
+                              11 swaps                       50 swaps
+Setup at SS, hold at FF       +17.4 ps, +14.6 ps             +19.2 ps, +14.3 ps
+Cells resized, moved          11, 0                          50, 0
+Nets routed again             1,147                          1,022
+============================= ============================= =============================
+
+The QN nets now carry the change's gate inputs and their wires to its cluster, which cost the
+operand paths 17 ps in the flow's view before repair, and the repair swapped 50 cells from the
+regular to the low threshold flavour to win it back. The version on the QN nets adds 185 fewer cells
+and ends 1.8 ps better at SS, so it is kept, and the ``cells_added`` goal is now the 563 mapped
+cells. The top's change already read its registers' QN nets.

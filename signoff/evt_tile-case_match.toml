@@ -19,11 +19,11 @@ start = "build/evt_tile/mw32/orfs/results/asap7/evt_tile/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "fillers hold no logic and are taken out where the ECO's cells stand"
 
-# The mapped change is 487 cells, and each of its 261 register taps adds
-# one inverter beside its register
+# The mapped change is 563 cells, which read the operand registers' QN
+# nets directly
 [[goal]]
 figure = "cells_added"
-max = 748
+max = 563
 
 [[goal]]
 figure = "cells_moved"

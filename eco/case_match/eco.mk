@@ -87,7 +87,7 @@ define eco_insert
 	@mkdir -p $(1)
 	@echo "eco: adding the change to $(ECO_START_RESULTS:$(dir $(TILE_ROOT))%=%)/6_final.odb"
 	ECO_START_ODB=$(ECO_START_RESULTS)/6_final.odb ECO_TAPS=$(strip $(3)) ECO_DELTA=$(strip $(4)) ECO_LAYERS_TCL=$(strip $(5)) $(6) \
-	ECO_TAP_INVERTER=INVx1_ASAP7_75t_R ECO_REPORTS=$(2)/eco \
+	ECO_REPORTS=$(2)/eco \
 	ECO_INSERT_ODB=$(1)/eco_1_insert.odb ECO_ROUTE_ODB=$(1)/eco_2_route.odb THREADS=$(THREADS) \
 	$(PNR_BATCH) $(ECO_CASE_DIR)/insert_route.tcl > $(1)/eco_2_route.log 2>&1 \
 	    || { grep -E "^eco:|ERROR|Error" $(1)/eco_2_route.log | tail -20; exit 1; }

@@ -1,11 +1,11 @@
 // Tile case-match change
 
 module evt_tile_case_delta (
-    input  wire [4:0]  opcode,
-    input  wire [63:0] a_value,
-    input  wire [63:0] a_unknown,
-    input  wire [63:0] b_value,
-    input  wire [63:0] b_unknown,
+    input  wire [4:0]  opcode_n,
+    input  wire [63:0] a_value_n,
+    input  wire [63:0] a_unknown_n,
+    input  wire [63:0] b_value_n,
+    input  wire [63:0] b_unknown_n,
     input  wire        value_in,
     input  wire        unknown_in,
     input  wire        all_x_in,
@@ -15,6 +15,13 @@ module evt_tile_case_delta (
     output wire        all_x_out,
     output wire        one_bit_out
 );
+
+    // Read the operand registers' inverted outputs
+    wire [4:0] opcode = ~opcode_n;
+    wire [63:0] a_value = ~a_value_n;
+    wire [63:0] a_unknown = ~a_unknown_n;
+    wire [63:0] b_value = ~b_value_n;
+    wire [63:0] b_unknown = ~b_unknown_n;
 
     localparam [4:0] OP_CASEZ = 5'h19;
     localparam [4:0] OP_CASEX = 5'h1A;

@@ -21,7 +21,6 @@ global_route -start_incremental
 set fillers [eco_take_fillers]
 
 # Find what each port of the change meets, one copy after another
-set tap_inverter [$db findMaster $::env(ECO_TAP_INVERTER)]
 set new_cells {}
 set anchors [dict create]
 set port_nets [dict create]
@@ -50,18 +49,6 @@ foreach copy $delta_instances {
             set kind [lindex $spec 0]
             set object [expr {$bit eq "" ? [lindex $spec 1] : [format [lindex $spec 1] $bit]}]
             switch -- $kind {
-                qn_inv {
-                    set flop [find_inst $object]
-                    lappend copy_points [inst_centre $flop]
-                    set source [[find_iterm $flop QN] getNet]
-                    set tap [new_cell $::env(ECO_TAP_INVERTER) "${prefix}tap_${name}[expr {$bit eq "" ? "" : "_$bit"}]"]
-                    set net [new_net "${prefix}${name}[expr {$bit eq "" ? "" : "_$bit"}]"]
-                    [find_iterm $tap A] connect $source
-                    [find_iterm $tap Y] connect $net
-                    lappend new_cells $tap
-                    dict set anchors [$tap getName] [inst_centre $flop]
-                    dict set touched_nets [$source getName] $source
-                }
                 qn {
                     set flop [find_inst $object]
                     lappend copy_points [inst_centre $flop]
