@@ -18,7 +18,7 @@ SIM_BUILD := build/sim
 TEST ?= operations
 SEED ?= 1
 
-.PHONY: help test ci ci-layout ci-checks ci-tile ci-top signoff tile-scan-final top-scan-final model sim clean
+.PHONY: help test ci ci-layout ci-checks ci-tile ci-top tile-scan-final top-scan-final model sim clean
 
 help:
 	@echo "make test       everything that CI runs"
@@ -109,27 +109,100 @@ ci-top:
 	$(MAKE) top-synth
 	$(MAKE) top-early
 
-# Both levels from the sources to GDS and the whole sign-off of each, then
-# the project's own checks of the targets that sign-off does not measure.
-# The tile's sign-off runs beside the top's layout, and the own checks of
-# both levels, one after another, beside the top's sign-off. Two makes that
-# read the flows at once would race on their content stamps. Each sign-off records its figures
-# in runs/signoff.csv, to be committed with the run's record. Every step runs, and the target fails if any of
-# them failed.
+# Release 1.1.1: both levels of release 1.0 from the sources to their routed
+# databases, the case-match ECO of both on them, its views, and sign-off of
+# both ECO levels with every own check. make signoff writes the record
+# (--record), make release compares with the committed one (--release), and
+# sign-off takes only one of the two in a run. The schedule follows the
+# steps' measured times and memory (README): the tile ECO's sign-off and own
+# checks run beside release 1.0's top layout, and the top ECO's own checks
+# beside its sign-off, so that at most one top-level sign-off or drop session
+# runs at a time. Two makes that read the flows at once would race on their
+# content stamps, so a side step either runs the sign-off command or a make
+# in the ECO's copy, which keeps stamps of its own. Every check runs, and the
+# target fails at the end if any failed.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_SIDE_THREADS ?= 6
+SIGNOFF_SIDE_THREADS ?= 4
+SIGNOFF_OWN_THREADS ?= 3
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_STEPS := $(SIGNOFF_LOGS)/steps.tsv
+SIGNOFF_FLAG ?= --record
+SIGNOFF_RUN = $(if $(filter --release,$(SIGNOFF_FLAG)),release,signoff)
+ECO_OWN_TILE := targets-tile tile-scan-final tile-ir-virus tile-ir-workload tile-ir-fails
+ECO_OWN_TOP := targets-top top-scan-final top-ir-virus top-ir-workload top-sram-check top-sram-check-fails
+
+# $(call step,name): the step's wall time and peak memory go to the steps table
+step = python3 scripts/step_monitor.py $(SIGNOFF_STEPS) $(1) --
+
+.PHONY: signoff release release-run release-tile-side release-tile-check release-tile-own \
+        release-top-layout release-top-check release-top-own
+signoff:
+	$(MAKE) release-run SIGNOFF_FLAG=--record
+	@echo "signoff: both ECO levels signed off with their record written, and every own check passed"
+
+release:
+	$(MAKE) release-run SIGNOFF_FLAG=--release
+	@echo "release: both ECO levels pass the release bars against the record, and every own check passed"
+
+release-run:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed $(SIGNOFF_STEPS)
+	$(call step,tile-1.0-layout) $(MAKE) signoff-tile-layout
+	$(call step,tile-eco-layout) $(MAKE) eco-case-tile
+	$(MAKE) -j 3 release-top-layout release-tile-check release-tile-own
+	$(call step,top-eco-layout) $(MAKE) eco-case-top
+	$(call step,eco-views) $(MAKE) eco-case-views
+	$(call step,eco-overflow) $(MAKE) eco-case-overflow
+	$(MAKE) -j 2 release-top-check release-top-own
+	@column -t $(SIGNOFF_STEPS)
+	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "$(SIGNOFF_RUN): failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
+
+release-top-layout:
+	$(call step,top-1.0-layout) $(MAKE) signoff-top-layout
+
+# $(call eco_signoff,level,jobs): one ECO level's sign-off, logged, and its failure noted
+define eco_signoff
+	-$(call step,$(1)-signoff) $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAG) -j $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_LOGS)/$(1).log; \
+	    [ $$status -eq 0 ] || echo "sign-off of $(1) ($(SIGNOFF_FLAG))" >> $(SIGNOFF_LOGS)/failed
+endef
+
+# $(call eco_own,targets): the own checks in the ECO's copy, one after another
+define eco_own
+	@for target in $(1); do \
+	    echo "$(SIGNOFF_RUN): own check $$target of the case-match ECO"; \
+	    $(call step,eco-$$target) $(ECO_CASE_MAKE) -j1 $$target TOP_VT="$(ECO_CASE_TOP_VT)" THREADS=$(SIGNOFF_OWN_THREADS) \
+	        > $(SIGNOFF_LOGS)/eco-$$target.log 2>&1 \
+	        || { tail -5 $(SIGNOFF_LOGS)/eco-$$target.log; echo "$$target of the case-match ECO" >> $(SIGNOFF_LOGS)/failed; }; \
+	done
+endef
+
+release-tile-check:
+	$(call eco_signoff,evt_tile-case_match,$(SIGNOFF_SIDE_THREADS))
+
+release-tile-own:
+	$(call eco_own,$(ECO_OWN_TILE))
+
+release-top-check:
+	$(call eco_signoff,evt_top-case_match,$(SIGNOFF_THREADS))
+
+release-top-own:
+	$(call eco_own,$(ECO_OWN_TOP))
+
+# Release 1.0 at its own commit 949203d, or here: both levels from the
+# sources to GDS and the sign-off of each, then the own checks of both. The
+# tile's sign-off runs beside the top's layout, and the own checks beside
+# the top's sign-off. The case-match ECO's frozen check holds it to these
+# layouts, so make signoff does not sign them off again.
 SIGNOFF_OWN_TILE := targets-tile tile-scan-final
 SIGNOFF_OWN_TOP := targets-top top-scan-final power-maps tile-ir-fails top-sram-check-fails
-.PHONY: signoff signoff-tile-layout signoff-tile-check signoff-top-layout signoff-top-check signoff-own
-signoff:
+.PHONY: signoff-1.0 signoff-tile-layout signoff-tile-check signoff-top-layout signoff-top-check signoff-own
+signoff-1.0:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed
 	$(MAKE) signoff-tile-layout
 	$(MAKE) -j 2 signoff-tile-check signoff-top-layout
 	$(MAKE) -j 2 signoff-top-check signoff-own
-	$(MAKE) signoff-eco
-	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
-	@echo "signoff: both levels of release 1.0 and of the case-match ECO signed off, and every own check passed"
+	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff-1.0: failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
+	@echo "signoff-1.0: both levels of release 1.0 signed off, and every own check passed"
 
 signoff-tile-layout:
 	$(MAKE) -j1 tile-place THREADS=$(SIGNOFF_THREADS)
@@ -137,7 +210,7 @@ signoff-tile-layout:
 	$(MAKE) -j1 tile-views-final tile-picture
 
 signoff-tile-check:
-	-$(SIGNOFF) run signoff/evt_tile.toml --record -j $(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/evt_tile.log 2>&1; \
+	-$(SIGNOFF) run signoff/evt_tile.toml --record -j 6 > $(SIGNOFF_LOGS)/evt_tile.log 2>&1; \
 	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_tile.log; \
 	    [ $$status -eq 0 ] || echo "sign-off of evt_tile" >> $(SIGNOFF_LOGS)/failed
 
@@ -151,68 +224,12 @@ signoff-top-check:
 	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_top.log; \
 	    [ $$status -eq 0 ] || echo "sign-off of evt_top" >> $(SIGNOFF_LOGS)/failed
 
-# $(call signoff_own,targets): run each own check, logging it, and note the failures
-define signoff_own
-	@for target in $(1); do \
-	    echo "signoff: own check $$target"; \
+signoff-own:
+	@for target in $(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP); do \
+	    echo "signoff-1.0: own check $$target"; \
 	    $(MAKE) --no-print-directory -j1 $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
 	        || { tail -5 $(SIGNOFF_LOGS)/$$target.log; echo "$$target" >> $(SIGNOFF_LOGS)/failed; }; \
 	done
-endef
-
-signoff-own:
-	$(call signoff_own,$(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP))
-
-# Release 1.1: the case-match ECO of both levels on release 1.0's routed
-# databases, their views and overflow, the tile ECO's sign-off beside its
-# release run, the top ECO's sign-off beside the own checks of both ECO
-# levels in the patched copy, and last the top ECO's release run. A release
-# run compares its figures with the record and can't write it, so the top
-# needs both runs.
-.PHONY: signoff-eco signoff-eco-layout signoff-eco-tile-check signoff-eco-top-check signoff-eco-own release-eco release-eco-tile release-eco-top
-signoff-eco:
-	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) signoff-eco-layout || echo "layout of the case-match ECO" >> $(SIGNOFF_LOGS)/failed
-	$(MAKE) -j 2 signoff-eco-tile-check release-eco-tile
-	$(MAKE) -j 2 signoff-eco-top-check signoff-eco-own
-	$(MAKE) release-eco-top
-
-signoff-eco-layout:
-	$(MAKE) eco-case-layout
-	$(MAKE) eco-case-views
-	$(MAKE) eco-case-overflow
-
-signoff-eco-tile-check:
-	-$(SIGNOFF) run signoff/evt_tile-case_match.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_tile-case_match.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_tile-case_match.log; \
-	    [ $$status -eq 0 ] || echo "sign-off of evt_tile-case_match" >> $(SIGNOFF_LOGS)/failed
-
-signoff-eco-top-check:
-	-$(SIGNOFF) run signoff/evt_top-case_match.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top-case_match.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_top-case_match.log; \
-	    [ $$status -eq 0 ] || echo "sign-off of evt_top-case_match" >> $(SIGNOFF_LOGS)/failed
-
-signoff-eco-own:
-	@for target in $(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP); do \
-	    echo "signoff: own check $$target of the case-match ECO"; \
-	    $(ECO_CASE_MAKE) -j1 $$target TOP_VT="$(ECO_CASE_TOP_VT)" > $(SIGNOFF_LOGS)/eco-$$target.log 2>&1 \
-	        || { tail -5 $(SIGNOFF_LOGS)/eco-$$target.log; echo "$$target of the case-match ECO" >> $(SIGNOFF_LOGS)/failed; }; \
-	done
-
-# The release bars on both ECO levels, which make signoff runs too
-release-eco: release-eco-tile release-eco-top
-
-release-eco-tile:
-	-$(SIGNOFF) run signoff/evt_tile-case_match.toml --release --out build/signoff_release_tile_eco -j $(SIGNOFF_SIDE_THREADS) \
-	    > $(SIGNOFF_LOGS)/release-evt_tile-case_match.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_LOGS)/release-evt_tile-case_match.log; \
-	    [ $$status -eq 0 ] || echo "release run of evt_tile-case_match" >> $(SIGNOFF_LOGS)/failed
-
-release-eco-top:
-	-$(SIGNOFF) run signoff/evt_top-case_match.toml --release --out build/signoff_release_top_eco -j $(SIGNOFF_THREADS) \
-	    > $(SIGNOFF_LOGS)/release-evt_top-case_match.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_LOGS)/release-evt_top-case_match.log; \
-	    [ $$status -eq 0 ] || echo "release run of evt_top-case_match" >> $(SIGNOFF_LOGS)/failed
 
 # Scan shift through the final layout of each level, and its failing case
 tile-scan-final:
