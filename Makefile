@@ -122,7 +122,7 @@ ci-top:
 # in the ECO's copy, which keeps stamps of its own. Every check runs, and the
 # target fails at the end if any failed.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_SIDE_THREADS ?= 4
+SIGNOFF_SIDE_THREADS ?= 6
 SIGNOFF_OWN_THREADS ?= 3
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_STEPS := $(SIGNOFF_LOGS)/steps.tsv
