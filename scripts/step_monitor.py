@@ -53,8 +53,12 @@ def main():
     process = subprocess.Popen(command)
     signal.signal(signal.SIGTERM, lambda number, frame: process.terminate())
     peak = 0
+    peak_at = start
     while process.poll() is None:
-        peak = max(peak, tree_kib(process.pid))
+        sample = tree_kib(process.pid)
+        if sample > peak:
+            peak = sample
+            peak_at = time.time()
         time.sleep(SAMPLE_SECONDS)
     status = process.returncode
     minutes = (time.time() - start) / 60.0
@@ -63,9 +67,9 @@ def main():
     new = not os.path.exists(table)
     with open(table, "a") as handle:
         if new:
-            handle.write("step\tstart\tminutes\tpeak_gb\tstatus\n")
+            handle.write("step\tstart\tminutes\tpeak_gb\tpeak_at\tstatus\n")
         handle.write(f"{name}\t{time.strftime('%H:%M', time.localtime(start))}\t{minutes:.1f}\t"
-                     f"{peak / 1048576.0:.1f}\t{status}\n")
+                     f"{peak / 1048576.0:.1f}\t{time.strftime('%H:%M', time.localtime(peak_at))}\t{status}\n")
     print(f"step_monitor: {name} took {minutes:.1f} min, peak {peak / 1048576.0:.1f} GB, status {status}")
     sys.exit(status)
 
