@@ -318,3 +318,8 @@ Drop maps at 1.25 times, sustained   top 1.401%, tile 0.423%   top 1.402%, tile 
 
 Run N, the ``make signoff`` of release 1.1 from a fresh checkout, rebuilt release 1.0 and the ECO and
 gave the same figures, and the release runs of both ECO levels end SIGNOFF PASS.
+
+In release 1.1.1 the tile's change reads the operand registers' QN nets (run O, the ``make signoff``
+of ``4295872``). The tile's sign-off then reads +19.2 ps setup and +14.3 ps hold, and 6.000 mW in
+the virus step; its ``clk`` insertion at SS in the views stays 216.3 ps, and the other figures in
+the table are unchanged.

@@ -59,3 +59,5 @@ tile-run-n,evt_tile,sign-off (make signoff of release 1.1),28.08,0,14.58,0 (5 ed
 top-run-n,evt_top,sign-off (make signoff of release 1.1),10.48,0,9.12,625,0,26460,2026-12-21-release-1.1-run.rst
 tile-eco-run-n,evt_tile,sign-off and release run of the case-match ECO,17.38,0,14.58,not measured,0,4658,2026-12-21-release-1.1-run.rst
 top-eco-run-n,evt_top,release run of the case-match ECO,9.45,0,9.12,764 in a whole-die global route (513 for release 1.0),0,26464,2026-12-21-release-1.1-run.rst
+tile-eco-run-o,evt_tile,sign-off of the case-match ECO (make signoff of release 1.1.1),19.18,0,14.31,not measured,0,4645,2026-12-21-release-1.1.1-run.rst
+top-eco-run-o,evt_top,sign-off of the case-match ECO (make signoff of release 1.1.1),9.45,0,9.12,295 and 511 within 30 um of the spine centre (release 1.0 and ECO),0,26464,2026-12-21-release-1.1.1-run.rst

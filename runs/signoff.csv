@@ -61,19 +61,19 @@ evt_tile-case_match,bench_wakeup_cycles_second_entry,10
 evt_tile-case_match,bench_wakeup_cycles_shared_bank,10
 evt_tile-case_match,bench_wakeup_cycles_shared_bank_second_entry,11
 evt_tile-case_match,bench_wakeup_cycles_third_entry,11
-evt_tile-case_match,cell_area_um2,4657.93
+evt_tile-case_match,cell_area_um2,4644.97
 evt_tile-case_match,core_area_um2,7056.14
 evt_tile-case_match,die_area_um2,7446.88
 evt_tile-case_match,excepted_endpoints,36
 evt_tile-case_match,exceptions,8
-evt_tile-case_match,hold_slack_ns,0.014576
+evt_tile-case_match,hold_slack_ns,0.014314
 evt_tile-case_match,max_delays_ns,1.059
 evt_tile-case_match,period_ns,0.909
-evt_tile-case_match,power_mw,6.0074
-evt_tile-case_match,setup_slack_ns,0.017382
+evt_tile-case_match,power_mw,5.99964
+evt_tile-case_match,setup_slack_ns,0.019181
 evt_tile-case_match,synth_cells,23271
 evt_tile-case_match,timed_endpoints,27220
-evt_tile-case_match,wire_length_um,202156
+evt_tile-case_match,wire_length_um,201784
 evt_top,bench_cycles,3863
 evt_top,bench_mul64_stream_cycles_per_operation,3.389
 evt_top,bench_opposite_bank_cycles_per_issue,2.55
@@ -144,8 +144,8 @@ evt_top-case_match,exceptions,9
 evt_top-case_match,hold_slack_ns,0.009117
 evt_top-case_match,max_delays_ns,1.668
 evt_top-case_match,period_ns,0.909
-evt_top-case_match,power_mw,215.424
+evt_top-case_match,power_mw,215.362
 evt_top-case_match,setup_slack_ns,0.009445
-evt_top-case_match,synth_cells,118436
+evt_top-case_match,synth_cells,118649
 evt_top-case_match,timed_endpoints,141340
 evt_top-case_match,wire_length_um,2.30866e+06
