@@ -235,7 +235,15 @@ now also writes the time of each step's peak.
 Not run
 -------
 
-``make release`` has not run at this commit; it compares with the record that this run wrote. The
+``make release`` has not run from a fresh checkout; it compares with the record that this run wrote.
+After the record was committed (``75c9804``), the tile ECO's release run ran by hand on run O's
+checkout and build (``signoff run signoff/evt_tile-case_match.toml --release``, 6 jobs, 31.5
+minutes, 12.5 GB), with ``runs/signoff.csv`` equal to the committed one::
+
+    PASS  record       41 of 41 items passed, 0 s
+    SIGNOFF PASS evt_tile-case_match: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top ECO's release run did not run. The
 release 1.0 levels were not signed off in this run (``make signoff-1.0`` does that; run M at
 ``949203d`` is their sign-off). Sign-off's bench note "the runs took 41 s in all; over 40 s makes
 gatesim and mutants slow" appeared in the tile's run, with the longer host and operations runs.
