@@ -36,6 +36,10 @@ package evt_ref_pkg;
   localparam bit [4:0] OP_MERGE = 5'h16;
   localparam bit [4:0] OP_MRD   = 5'h17;
   localparam bit [4:0] OP_MWR   = 5'h18;
+  localparam bit [4:0] OP_CASEZ = 5'h19;
+  localparam bit [4:0] OP_CASEX = 5'h1A;
+  localparam bit [4:0] OP_WEQ   = 5'h1B;
+  localparam bit [4:0] OP_WNE   = 5'h1C;
 
   // Word helpers
   function automatic bit [63:0] width_mask(int width);
@@ -84,6 +88,10 @@ package evt_ref_pkg;
       OP_MERGE: return "MERGE";
       OP_MRD:   return "MRD";
       OP_MWR:   return "MWR";
+      OP_CASEZ: return "CASEZ";
+      OP_CASEX: return "CASEX";
+      OP_WEQ:   return "WEQ";
+      OP_WNE:   return "WNE";
       default:  return "RESERVED";
     endcase
   endfunction
@@ -94,7 +102,8 @@ package evt_ref_pkg;
       OP_BUF, OP_NOT, OP_RAND, OP_ROR, OP_RXOR, OP_SLICE, OP_MRD: return 3'b001;
       OP_MUX: return 3'b111;
       OP_AND, OP_OR, OP_XOR, OP_EQ, OP_NE, OP_CEQ, OP_LTU, OP_LTS, OP_ADD, OP_SUB, OP_MUL,
-      OP_SHL, OP_SHR, OP_SRA, OP_CAT, OP_MERGE, OP_MWR: return 3'b011;
+      OP_SHL, OP_SHR, OP_SRA, OP_CAT, OP_MERGE, OP_MWR, OP_CASEZ, OP_CASEX, OP_WEQ,
+      OP_WNE: return 3'b011;
       default: return 3'b000;
     endcase
   endfunction
@@ -143,7 +152,7 @@ package evt_ref_pkg;
     bit [63:0] av, au, bv, bu, cv, cu;
     bit [63:0] a_full_v, a_full_u, b_full_v, b_full_u;
     bit [63:0] a_zero, a_one, b_zero, b_one;
-    bit [63:0] rv, ru, hit, unknown, same;
+    bit [63:0] rv, ru, hit, unknown, same, care;
     bit [63:0] amount;
     bit sign_v, sign_u;
     bit any_unknown, known_differs;
@@ -232,6 +241,26 @@ package evt_ref_pkg;
 
       OP_CEQ: begin
         return one_bit(av == bv && au == bu, 1'b0);
+      end
+
+      OP_CASEZ: begin
+        care = ~(au & ~av) & ~(bu & ~bv) & mask;
+        return one_bit((((av ^ bv) | (au ^ bu)) & care) == 0, 1'b0);
+      end
+
+      OP_CASEX: begin
+        care = ~au & ~bu & mask;
+        return one_bit(((av ^ bv) & care) == 0, 1'b0);
+      end
+
+      // X and Z in b are wildcards, in a they make the result X
+      OP_WEQ, OP_WNE: begin
+        care = ~bu & mask;
+        if ((~au & care & (av ^ bv)) != 0)
+          return one_bit(opcode == OP_WNE, 1'b0);
+        if ((au & care) != 0)
+          return one_bit(1'b1, 1'b1);
+        return one_bit(opcode == OP_WEQ, 1'b0);
       end
 
       OP_LTU: begin
@@ -337,6 +366,7 @@ package evt_ref_pkg;
         return all_x(width);
       end
 
+      // reserved codes 0x1D to 0x1F
       default: begin
         return all_x(width);
       end

@@ -50,6 +50,8 @@ module evt_port_issue (
 );
 
     localparam OP_MUX = 5'h15;
+    localparam OP_CASEZ = 5'h19;
+    localparam OP_WNE = 5'h1C;
 
     // Host requests as registered on entry
     reg        host_read_q;
@@ -146,7 +148,8 @@ module evt_port_issue (
     wire load_reads_b = (load_opcode >= 5'h02 && load_opcode <= 5'h04) |
                         (load_opcode >= 5'h08 && load_opcode <= 5'h12) |
                         (load_opcode >= 5'h14 && load_opcode <= 5'h16) |
-                        (load_opcode == 5'h18);
+                        (load_opcode == 5'h18) |
+                        (load_opcode >= OP_CASEZ && load_opcode <= OP_WNE);
 
     // Descriptor fields
     wire [8:0] src_a = desc[20:12];

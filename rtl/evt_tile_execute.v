@@ -50,6 +50,8 @@ module evt_tile_execute (
     localparam [4:0] OP_MERGE = 5'h16;
     localparam [4:0] OP_MRD = 5'h17;
     localparam [4:0] OP_MWR = 5'h18;
+    localparam [4:0] OP_CASEZ = 5'h19;
+    localparam [4:0] OP_WNE = 5'h1C;
 
     localparam [1:0] KIND_RESULT = 2'd0;
     localparam [1:0] KIND_BUFFERED = 2'd1;
@@ -57,11 +59,12 @@ module evt_tile_execute (
 
     // Decode operation groups
     wire is_shift = (opcode >= OP_SHL) & (opcode <= OP_CAT);
+    wire is_case_match = (opcode >= OP_CASEZ) & (opcode <= OP_WNE);
     wire is_one_bit = (opcode >= OP_RAND) & (opcode <= OP_LTS);
     wire is_compare = (opcode == OP_LTU) | (opcode == OP_LTS);
     wire is_arith = (opcode == OP_ADD) | (opcode == OP_SUB) | (opcode == OP_MUL);
     wire is_merge = (opcode == OP_MUX) | (opcode == OP_MERGE);
-    wire reserved = (opcode > OP_MWR);
+    wire reserved = (opcode > OP_WNE);
     wire any_unknown = a_any_unknown | b_any_unknown;
     wire address_unknown = |a_unknown[8:0];
     wire shift_amount_unknown = b_any_unknown & is_shift & (opcode <= OP_SRA);
@@ -214,13 +217,17 @@ module evt_tile_execute (
         end
     end
 
+    // The case-match codes take bit 0 from the logic unit's one-bit result
+    // and leave the word's upper bits as they were, since the second stage
+    // masks the result to one bit. Release 1.1 is made as an ECO on the
+    // routed first stage, which then keeps its upper bits' logic.
     always @(posedge first_clk) begin
-        first_value <= unit_value;
-        first_unknown <= unit_unknown;
+        first_value <= {unit_value[63:1], is_case_match ? logic_bit[0] : unit_value[0]};
+        first_unknown <= {unit_unknown[63:1], is_case_match ? logic_bit[1] : unit_unknown[0]};
         first_old <= {old_unknown, old_value};
         first_all_x <= reserved | shift_amount_unknown | ((opcode == OP_MRD) & address_unknown) | (is_arith & any_unknown);
         first_shift <= is_shift;
-        first_one_bit <= is_one_bit;
+        first_one_bit <= is_one_bit | is_case_match;
         first_width_m1 <= width_m1;
         first_kind <= kind;
         first_memory <= (opcode == OP_MWR);

@@ -24,6 +24,10 @@ module evt_tile_logic (
     localparam [4:0] OP_EQ = 5'h08;
     localparam [4:0] OP_NE = 5'h09;
     localparam [4:0] OP_CEQ = 5'h0A;
+    localparam [4:0] OP_CASEZ = 5'h19;
+    localparam [4:0] OP_CASEX = 5'h1A;
+    localparam [4:0] OP_WEQ = 5'h1B;
+    localparam [4:0] OP_WNE = 5'h1C;
 
     // Classify each bit
     wire [63:0] a_zero = ~a_value & ~a_unknown;
@@ -75,6 +79,12 @@ module evt_tile_logic (
     wire known_differ = |(~a_unknown & ~b_unknown & (a_value ^ b_value));
     wire case_equal = ~|((a_value ^ b_value) | (a_unknown ^ b_unknown));
 
+    // Match with wildcards
+    wire [63:0] a_high_z = a_unknown & ~a_value;
+    wire [63:0] b_high_z = b_unknown & ~b_value;
+    wire casez_equal = ~|(~a_high_z & ~b_high_z & ((a_value ^ b_value) | (a_unknown ^ b_unknown)));
+    wire wild_unknown = |(a_unknown & ~b_unknown);
+
     // Encode one-bit results as {unknown, value}
     always @(*) begin
         case (opcode)
@@ -84,6 +94,10 @@ module evt_tile_logic (
             OP_EQ: bit_result = known_differ ? 2'b00 : (any_unknown ? 2'b11 : 2'b01);
             OP_NE: bit_result = known_differ ? 2'b01 : (any_unknown ? 2'b11 : 2'b00);
             OP_CEQ: bit_result = {1'b0, case_equal};
+            OP_CASEZ: bit_result = {1'b0, casez_equal};
+            OP_CASEX: bit_result = {1'b0, ~known_differ};
+            OP_WEQ: bit_result = known_differ ? 2'b00 : (wild_unknown ? 2'b11 : 2'b01);
+            OP_WNE: bit_result = known_differ ? 2'b01 : (wild_unknown ? 2'b11 : 2'b00);
             default: bit_result = 2'b00;
         endcase
     end

@@ -91,6 +91,15 @@
     check_tables("host load");
     check_state("host load");
 
+    // Targets 4 to 7 drop writes and read zero
+    for (int target = 4; target < 8; target++) begin
+      host_write(target, 2, 255, random_word(0));
+      host_read(TARGET_SIGNAL, 2, 255, word);
+      expect_equal("signal word beside a write to no target", word, model.signal[2][255]);
+      host_read(target, 2, 255, word);
+      expect_equal($sformatf("read of target %0d", target), word, '0);
+    end
+
     // Responses held back by host_out_ready come later and in order
     expected[0] = model.signal[2][255];
     expected[1] = model.memory[511];
@@ -176,19 +185,70 @@
     if (probe_a_beat(perf) == 16'hFFFF)
       check_failed("probe armed while running did not time the next step");
     check_state("host");
+    long_step();
+  endtask
+
+  // A step past the probe's range. A NOT loop on port 0 wakes itself until its port is disabled,
+  // and port 1's operation issues only after the ring enables the port, past cycle 65535.
+  task automatic long_step();
+    bit [127:0] status, perf;
+    int loop, toggle, late;
+    longint count_before;
+
+    loop = new_slot(0);
+    toggle = new_signal(0, 0, known_word(0));
+    void'(add_op(0, OP_NOT, 1, toggle, 0, 0, toggle, wake_one(0, 0, loop), 1'b0, 0, loop));
+    late = filler_op(1, 0);
+    wake(0, loop);
+    wake(1, late);
+    ring_apply(8'hFD, 8'h00);
+    load_program();
+    host_probe(1, late, 0, loop);
+    host_status(status);
+    count_before = longint'(status[63:32]);
+    extend_watchdog(90000);
+    host_start();
+
+    // Nothing probed has happened by cycle 66000
+    wait_cycles(66000);
+    host_perf(perf);
+    if (perf[63:32] < 65536)
+      check_failed($sformatf("perf shows %0d cycles of a step running for 66000", perf[63:32]));
+    if (perf[111:64] !== '1)
+      check_failed($sformatf("probe fields %012h before the probed events", perf[111:64]));
+
+    // Enable port 1, then stop the loop by disabling port 0
+    ring_apply(8'hFF, 8'h00);
+    ring_apply(8'hFE, 8'h00);
+    wait_step_end(count_before, 4000, status);
+    host_perf(perf);
+    $display("[%0t] long step: %0d operations in %0d cycles, probe %04h %04h %04h", $realtime,
+             perf[31:0], perf[63:32], perf[79:64], perf[95:80], perf[111:96]);
+    if (perf[63:32] < 66000)
+      check_failed($sformatf("long step took %0d cycles", perf[63:32]));
+    if (probe_a_beat(perf) != 16'hFFFE || probe_a_result(perf) != 16'hFFFE ||
+        probe_b_beat(perf) != 16'hFFFE)
+      check_failed($sformatf("probe fields %012h past cycle 65535, expected fffefffefffe",
+                             perf[111:64]));
+
+    // The loop's ready bit stays set on the disabled port, and its word is left unchecked
+    model.signal_known[0][toggle] = 1'b0;
+    model.step();
+    check_state("long step");
   endtask
 
   task automatic test_ring();
     bit [35:0] first, second, seen, readback;
     bit [127:0] status, perf;
-    int k2, y2, z3, k4, y4, z4, slot, src, dst, slot_p5, w, c;
+    int k0, y0, z1, k2, y2, z3, k4, y4, z4, slot, src, dst, slot_p5, w, c;
     bit [63:0] entries [$];
     longint count_before;
     bit ended;
 
-    // The shift register starts clear and is exactly 36 bits long
+    // The shift register starts clear and is exactly 36 bits long. The second word has every
+    // status bit set, so that a status load in an idle cycle would show.
     first = 36'(random64());
-    second = 36'(random64());
+    second = 36'(random64()) | 36'hF_00DB_6DB6;
     @(negedge ring_clk);
     ring_exchange(first, seen);
     if (seen !== '0)
@@ -200,6 +260,12 @@
     if (status[21:14] !== 8'hFF)
       check_failed($sformatf("shifting without an update changed the enables to %02h",
                              status[21:14]));
+
+    // Idle ring cycles hold every bit
+    @(negedge ring_clk);
+    ring_exchange(second, seen);
+    if (seen !== second)
+      check_failed($sformatf("ring returned %09h after idle cycles, expected %09h", seen, second));
 
     // Port 5 disabled, force_change on tile 2
     ring_apply(8'hDF, 8'h04);
@@ -308,11 +374,24 @@
     host_clear();
     model.clear_sticky();
     check_status("after clear");
+
+    // force_change on tile 0 from a later update walks an unchanged result on port 0
+    ring_apply(8'hFF, 8'h05);
+    k0 = new_signal(0, 0, known_word(64'h11));
+    y0 = new_signal(0, 1, known_word(64'h11));
+    z1 = filler_op(1, 0);
+    wake(0, add_op(0, OP_BUF, 64, k0, 0, 0, y0, wake_one(0, 1, z1)));
+    load_program();
+    run_step("force_change on tile 0", 2000, perf);
+    check_state("force_change on tile 0");
   endtask
 
   task automatic test_main_reset();
     int x_port [$];
     int x_address [$];
+    int product_address [$];
+    int product_slot [$];
+    int two, slot, x;
     bit [127:0] status, perf;
     bit taken;
     int wait_release;
@@ -322,6 +401,17 @@
     for (int i = 0; i < 16; i++)
       set_memory(i * 32, random_word(1));
     build_loops(8'h7F, 12, '1, x_port, x_address);
+
+    // Multiply loops x = x * 2 on port 0, so that its multiply queue is busy at the reset
+    two = new_signal(0, 1, known_word(64'd2));
+    for (int i = 0; i < 6; i++) begin
+      slot = new_slot(0);
+      x = new_signal(0, 0, known_word('1));
+      void'(add_op(0, OP_MUL, 64, x, two, 0, x, wake_one(0, 0, slot), 1'b0, 0, slot));
+      product_address.push_back(x);
+      product_slot.push_back(slot);
+      wake(0, slot);
+    end
     load_program();
     host_status(status);
     host_start();
@@ -372,17 +462,126 @@
     model.main_reset();
     foreach (x_port[i])
       model.signal_known[x_port[i]][x_address[i]] = 1'b0;
+    foreach (product_address[i])
+      model.signal_known[0][product_address[i]] = 1'b0;
     check_state("contents after main reset");
     check_tables("tables after main reset");
+
+    // One-cycle main resets at six offsets while the multiply loops run, since a reset that
+    // short leaves no second reset cycle to clear a multiply finishing in the first
+    for (int offset = 0; offset < 6; offset++) begin
+      foreach (product_slot[i])
+        wake(0, product_slot[i]);
+      load_program();
+      host_start();
+      wait_cycles(60 + offset);
+      rst_n = 1'b0;
+      clk_fall();
+      rst_n = 1'b1;
+      wait_cycles(RESET_RELEASE_CYCLES + 4);
+      model.main_reset();
+    end
+    $display("[%0t] six one-cycle main resets done", $realtime);
 
     // A fresh step from reloaded loop words
     foreach (x_port[i]) begin
       set_signal(x_port[i], x_address[i], known_word(64'hFFFF_0000_FFFF_0000));
       wake(x_port[i], i % 12);
     end
+    foreach (product_address[i]) begin
+      set_signal(0, product_address[i], known_word(64'hFFFF_0000_FFFF_0000));
+      wake(0, product_slot[i]);
+    end
     load_program();
     run_step("fresh step after main reset", 6000, perf);
     check_state("fresh step after main reset");
+    reset_in_memory_writes();
+  endtask
+
+  // Main reset inside an update region of modeled-memory writes. A write that the reset cuts off
+  // is made or not, so every word holds its old or its new value. The memory controller takes a
+  // write every five cycles, so the reset is moved one cycle a trial over ten cycles in the middle
+  // of the writes, and lands at least once in each cycle of a write.
+  task automatic reset_in_memory_writes();
+    int addresses [$];
+    int ports [$];
+    int slots [$];
+    bit [127:0] old_words [$];
+    bit [127:0] new_words [$];
+    int address, src_a, src_b;
+    bit [127:0] perf, status, word;
+    int length, landed;
+
+    // Four writes on each of ports 0 to 5, to words in both memory banks
+    for (int port = 0; port < 6; port++)
+      for (int i = 0; i < 4; i++) begin
+        address = claim_memory(MEMORY_WORDS);
+        old_words.push_back(random_word(1));
+        new_words.push_back(random_word(1));
+        set_memory(address, old_words[$]);
+        src_a = new_signal(port, 0, known_word(64'(address)));
+        src_b = new_signal(port, 1, new_words[$]);
+        ports.push_back(port);
+        addresses.push_back(address);
+        slots.push_back(add_op(port, OP_MWR, 64, src_a, src_b, 0,
+                               new_signal(port, i % 2, random_word(0)), empty_list(port / 2)));
+        wake(port, slots[$]);
+      end
+    load_program();
+    run_step("memory writes", 4000, perf);
+    check_state("memory writes");
+    length = int'(perf[63:32]);
+
+    for (int back = 30; back < 40; back++) begin
+      // Restore the old words and run the writes again
+      foreach (addresses[i]) begin
+        set_memory(addresses[i], old_words[i]);
+        wake(ports[i], slots[i]);
+      end
+      load_program();
+      host_status(status);
+      host_start();
+      extend_watchdog(4000);
+      wait_cycles(length - back);
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      model.main_reset();
+
+      // Wait for the applied configuration to return
+      for (int polls = 0; polls < 20; polls++) begin
+        wait_cycles(10);
+        host_status(status);
+        if (status[21:14] == 8'h7F)
+          break;
+      end
+      if (status[21:14] !== 8'h7F)
+        check_failed($sformatf("port enables %02h after a main reset, applied 7F", status[21:14]));
+
+      // Read every word back
+      foreach (addresses[i])
+        host_put(command(CMD_READ, TARGET_MEMORY, 0, addresses[i]));
+      landed = 0;
+      foreach (addresses[i]) begin
+        host_get(word);
+        if (word === new_words[i])
+          landed++;
+        else if (word !== old_words[i])
+          check_failed($sformatf("memory %03h cut by a main reset: %032h, expected %032h or %032h",
+                                 addresses[i], word, old_words[i], new_words[i]));
+      end
+      $display("[%0t] main reset %0d cycles before the step end: %0d of %0d writes made",
+               $realtime, back, landed, addresses.size());
+      if (landed == 0 || landed == addresses.size())
+        check_failed($sformatf("main reset %0d cycles before the step end missed the writes",
+                               back));
+    end
+
+    // Leave the old words in place
+    foreach (addresses[i])
+      set_memory(addresses[i], old_words[i]);
+    load_program();
+    check_state("memory after main resets in its writes");
   endtask
 
   task automatic test_ring_reset();

@@ -285,6 +285,10 @@
     int tile_max;
     string names [5];
     int exact [5];
+    bit [4:0] match_codes [5];
+    int match_slot [5];
+    int match_target [5];
+    int eq_tile;
 
     names = '{"first_entry", "second_entry", "third_entry", "shared_bank",
               "shared_bank_second_entry"};
@@ -318,6 +322,17 @@
     fill_slots = '{filler[3]};
     a_slot[4] = latency_source(7, fill_ports, fill_slots, 0, b_slot[4]);
 
+    // EQ and the case-match codes on port 3, each changed and waking a target on port 2
+    match_codes = '{OP_EQ, OP_CASEZ, OP_CASEX, OP_WEQ, OP_WNE};
+    foreach (match_codes[i]) begin
+      src_a = new_signal(3, 0, random_word(1));
+      src_b = new_signal(3, 1, random_word(1));
+      dst = new_signal(3, i % 2, known_word(64'hFFFF_0000_0000_0000));
+      match_target[i] = latency_target(2, 1'b0);
+      match_slot[i] = add_op(3, match_codes[i], 64, src_a, src_b, 0, dst,
+                             wake_one(1, 2, match_target[i]));
+    end
+
     // Multiplies of 64 and 32 bits, probed for the tile alone
     for (int i = 0; i < 2; i++) begin
       src_a = new_signal(1, 0, random_word(0));
@@ -341,6 +356,27 @@
         check_failed($sformatf("%s: wake-up loop took %0d cycles, bound 11", names[c], wakeup));
       $display("FIGURE wakeup_cycles_%s %0d", names[c], wakeup);
     end
+
+    // Case-match codes take EQ's tile latency
+    eq_tile = -1;
+    foreach (match_codes[i]) begin
+      probe_step(op_name(match_codes[i]).tolower(), 3, match_slot[i], 2, match_target[i],
+                 tile, wakeup);
+      if (i == 0)
+        eq_tile = tile;
+      else if (tile != eq_tile)
+        check_failed($sformatf("%s: tile latency %0d cycles, EQ's %0d", op_name(match_codes[i]),
+                               tile, eq_tile));
+      if (tile > tile_max)
+        tile_max = tile;
+      if (tile > 6)
+        check_failed($sformatf("%s: tile latency %0d cycles, bound 6", op_name(match_codes[i]),
+                               tile));
+      if (wakeup < 0 || wakeup > 11)
+        check_failed($sformatf("%s: wake-up loop took %0d cycles, bound 11",
+                               op_name(match_codes[i]), wakeup));
+    end
+    $display("FIGURE tile_cycles_case_match %0d", eq_tile);
     $display("FIGURE tile_cycles_max %0d", tile_max);
 
     probe_step("mul64", 1, mul_slot[0], 1, mul_slot[0], tile, wakeup);
@@ -369,10 +405,31 @@
     end
   endfunction
 
+  // The four case-match codes in turn, operands as in the operations test
+  function automatic void case_match_stream(input int port, input int count,
+                                            input bit shared_bank);
+    bit [4:0] codes [4];
+    bit [127:0] a, b;
+    int bank, slot;
+    codes = '{OP_CASEZ, OP_CASEX, OP_WEQ, OP_WNE};
+    for (int i = 0; i < count; i++) begin
+      bank = i % 2;
+      a = random_word(i % 3 == 2 ? 1 : 0);
+      b = random_word(0);
+      match_operands(64, a, b);
+      slot = add_op(port, codes[i % 4], 64, new_signal(port, bank, a),
+                    new_signal(port, shared_bank ? bank : 1 - bank, b), 0,
+                    new_signal(port, (i / 2) % 2, random_word(0)), empty_list(port / 2));
+      wake(port, slot);
+    end
+  endfunction
+
   task automatic test_placement();
     bit [127:0] perf;
     longint opposite_cycles;
     longint shared_cycles;
+    longint match_opposite_cycles;
+    longint match_shared_cycles;
     int count;
     int a, b, dst, slot;
     bit [35:0] readback;
@@ -394,6 +451,31 @@
       check_failed($sformatf("A and B in one bank cost %0d cycles over %0d issues, not one an issue",
                              shared_cycles - opposite_cycles, count));
     check_state("placement banks");
+
+    // Case-match codes back to back on port 2, at ADD's rate in opposite banks and one cycle
+    // more an issue in one bank
+    case_match_stream(2, count, 1'b0);
+    load_program();
+    run_step("case match, opposite banks", 4000, perf);
+    match_opposite_cycles = perf[63:32];
+    case_match_stream(2, count, 1'b1);
+    load_program();
+    run_step("case match, one bank", 4000, perf);
+    match_shared_cycles = perf[63:32];
+    $display("FIGURE case_match_opposite_bank_cycles_per_issue %s",
+             ratio_text(match_opposite_cycles, count));
+    $display("FIGURE case_match_same_bank_cycles_per_issue %s",
+             ratio_text(match_shared_cycles, count));
+    if (match_opposite_cycles - opposite_cycles >= longint'(count) / 4 ||
+        opposite_cycles - match_opposite_cycles >= longint'(count) / 4)
+      check_failed($sformatf("case-match stream took %0d cycles in opposite banks, ADD %0d",
+                             match_opposite_cycles, opposite_cycles));
+    if (match_shared_cycles - match_opposite_cycles < longint'(count) * 3 / 4 ||
+        match_shared_cycles - match_opposite_cycles > longint'(count) * 5 / 4)
+      check_failed($sformatf("case match: A and B in one bank cost %0d cycles over %0d issues, %s",
+                             match_shared_cycles - match_opposite_cycles, count,
+                             "not one an issue"));
+    check_state("placement case match");
 
     // Streams of 64-bit multiplies on every port, paced by op_ready
     count = 36;

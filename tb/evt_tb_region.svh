@@ -67,7 +67,7 @@
     int ports [$];
     int slots [$];
     bit [63:0] entries [$];
-    bit [127:0] perf;
+    bit [127:0] perf, word;
 
     // Port 0: two updates of one destination merge, the later evaluation wins
     k[0] = new_signal(0, 0, known_word(7));
@@ -129,6 +129,16 @@
     run_step("update region", 6000, perf);
     check_state("update region");
     stop_on_errors("update region");
+
+    // Port 0 again: new updates of the released x and y take fresh buffer entries
+    wake(0, add_op(0, OP_BUF, 64, k[2], 0, 0, x, empty_list(0), 1'b1));
+    wake(0, add_op(0, OP_BUF, 64, k[1], 0, 0, y, empty_list(0), 1'b1));
+    load_program();
+    run_step("updates of released destinations", 2000, perf);
+    host_read(TARGET_SIGNAL, 0, x, word);
+    expect_equal("x after its second update", word, model.signal[0][x]);
+    host_read(TARGET_SIGNAL, 0, y, word);
+    expect_equal("y after its second update", word, model.signal[0][y]);
 
     // Clear the sticky overflow
     host_clear();

@@ -50,18 +50,18 @@ module evt_top_tb;
     .scan_out       (scan_out)
   );
 
-  `include "tb/evt_tb_host.svh"
-  `include "tb/evt_tb_program.svh"
-  `include "tb/evt_tb_operations.svh"
-  `include "tb/evt_tb_rate.svh"
-  `include "tb/evt_tb_memory_activity.svh"
-  `include "tb/evt_tb_region.svh"
-  `include "tb/evt_tb_control.svh"
-  `include "tb/evt_tb_remote_list.svh"
+  `include "evt_tb_host.svh"
+  `include "evt_tb_program.svh"
+  `include "evt_tb_operations.svh"
+  `include "evt_tb_rate.svh"
+  `include "evt_tb_memory_activity.svh"
+  `include "evt_tb_region.svh"
+  `include "evt_tb_control.svh"
+  `include "evt_tb_remote_list.svh"
 
   // Checkers inside the engine, left out of runs that see only its ports, such as netlist runs
   `ifndef BENCH_PORTS_ONLY
-  `include "tb/evt_tb_quiet_window.svh"
+  `include "evt_tb_quiet_window.svh"
   `endif
 
   // Main clock from +period_ns
