@@ -60,9 +60,11 @@ tile-constraints: $(TILE_NETLIST)
 	        || { tail -20 $(TILE_SYNTH_DIR)/constraints_$$mode.log; exit 1; }; \
 	done
 
-# Size a 2:1 outline at 54% starting utilization
+# Keep the 2:1 outline that the first synthesis gave at 54% starting
+# utilization, since the top's floorplan and the pin table are built on it
+TILE_DIE_WIDTH := 61.02
 $(TILE_OUTLINE): $(TILE_NETLIST) $(TILE_SCRIPTS)/tile_outline.tcl
-	OUTLINE_LEFS="$(TILE_LEFS)" OUTLINE_NETLIST=$(TILE_NETLIST) DESIGN_NAME=evt_tile OUTLINE_UTILIZATION=54 \
+	OUTLINE_LEFS="$(TILE_LEFS)" OUTLINE_NETLIST=$(TILE_NETLIST) DESIGN_NAME=evt_tile OUTLINE_UTILIZATION=54 OUTLINE_DIE_WIDTH=$(TILE_DIE_WIDTH) \
 	OUTLINE_MARGIN=1.08 OUTLINE_OUTPUT=$@ $(PNR_BATCH) $(TILE_SCRIPTS)/tile_outline.tcl > $(TILE_BUILD)/outline.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/outline.log; exit 1; }
 	@grep outline: $(TILE_BUILD)/outline.log
@@ -224,6 +226,32 @@ tile-picture: $(TILE_RESULTS)/6_final.def
 	    QT_QPA_PLATFORM=offscreen $(TILE_PICTURE_TOOL) $(TILE_SCRIPTS)/tile_picture.tcl > $(TILE_VIEWS)/picture.log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/picture.log; exit 1; }
 	@grep "^tile_picture:" $(TILE_VIEWS)/picture.log
+
+# Every synchronizer's first stage must shift into its own second stage in
+# the stitched chains, stitching them again must keep them so, and the stitch
+# must stop the flow when first stages are not followed
+# through their gates, which leaves every synchronizer unlinked
+TILE_STITCH_CASE := $(TILE_BUILD)/cases/stitch_stage_split
+TILE_RESTITCH = PLATFORM_DIR=$(PLATFORM_DIR) TILE_FLOW_SCRIPTS=$(TILE_SCRIPTS) CASE_ODB=$(TILE_RESULTS)/$(TILE_STAGE).odb \
+    $(PNR_BATCH) $(TILE_ROOT)/tests/cases/stitch_stage_split/restitch.tcl
+.PHONY: tile-stitch-check tile-stitch-check-fails
+tile-stitch-check: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	@mkdir -p $(TILE_STITCH_CASE)
+	PLATFORM_DIR=$(PLATFORM_DIR) CASE_ODB=$< $(PNR_BATCH) $(TILE_ROOT)/tests/cases/stitch_stage_split/chains.tcl \
+	    > $(TILE_STITCH_CASE)/chains.log 2>&1; status=$$?; grep -E "^(ok|FAIL|chains)" $(TILE_STITCH_CASE)/chains.log; \
+	    [ $$status -eq 0 ] || { tail -3 $(TILE_STITCH_CASE)/chains.log; exit 1; }
+	CASE_STAGE_DEPTH=8 $(TILE_RESTITCH) > $(TILE_STITCH_CASE)/restitch.log 2>&1 \
+	    || { tail -5 $(TILE_STITCH_CASE)/restitch.log; echo "tile: stitching the stitched tile again split a synchronizer"; exit 1; }
+	@grep -E "^tile_scan_stitch: [0-9]+ synchronizer" $(TILE_STITCH_CASE)/restitch.log
+	@echo "tile: stitching again keeps every synchronizer's stages together"
+
+tile-stitch-check-fails: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	@mkdir -p $(TILE_STITCH_CASE)
+	@if CASE_STAGE_DEPTH=0 $(TILE_RESTITCH) > $(TILE_STITCH_CASE)/no_gate.log 2>&1; then \
+	    echo "tile: the stitch went on with no first stage followed through its gates"; exit 1; fi
+	@grep -m 1 "is not linked to its second stage" $(TILE_STITCH_CASE)/no_gate.log \
+	    || { tail -5 $(TILE_STITCH_CASE)/no_gate.log; echo "tile: the stitch stopped, but not on an unlinked stage"; exit 1; }
+	@echo "tile: the stitch stops on an unlinked synchronizer, as expected"
 
 # Judge the constraints and taps of the globally placed tile
 tile-early: $(TILE_RESULTS)/3_3_place_gp.def

@@ -30,21 +30,39 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Follow a net through one buffer or inverter that has a single load
-proc through_one_gate {net} {
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-        return $net
-    }
-    set inst [[lindex $loads 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x} $master]} {
-        return $net
-    }
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getNet]
+# Loads of a net other than scan inputs, which a stitched chain adds to
+# every flop's output
+proc functional_loads {net} {
+    return [lmap term [$net getITerms] {
+        expr {[$term isInputSignal] && [[$term getMTerm] getName] ne "SI" ? $term : [continue]}
+    }]
+}
+
+# Follow a net through up to a number of gates that are each its only load:
+# buffers and inverters, and with any_gate also the gate of a synchronous
+# reset, which stands between a synchronizer's two stages
+proc through_gates {net depth_limit any_gate} {
+    for {set depth 0} {$depth < $depth_limit} {incr depth} {
+        set loads [functional_loads $net]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            return $net
         }
+        set inst [[lindex $loads 0] getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE" || [regexp {^(ICG|TIE)} [$master getName]] ||
+            (!$any_gate && ![regexp {^(BUF|INV)x} [$master getName]])} {
+            return $net
+        }
+        set next "NULL"
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                set next [$term getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            return $net
+        }
+        set net $next
     }
     return $net
 }
@@ -73,14 +91,23 @@ foreach port [dict keys $domains] {
 }
 
 # Keep flop-to-flop stages together (synchronizers), so that no stage but the
-# last of a synchronizer feeds anything but the next stage
+# last of a synchronizer feeds anything but the next stage. A first stage is
+# followed through its reset gate to its second stage, other flops through
+# one buffer or inverter only, so that the chains keep to placement order.
+if {![info exists ::scan_stage_depth]} {
+    set ::scan_stage_depth 8
+}
 set ::scan_next_stage [dict create]
 set ::scan_has_previous [dict create]
 foreach inst [concat {*}[dict values $domains]] {
     set out [[term $inst QN] getNet]
     if {$out eq "NULL"} continue
-    set net [through_one_gate $out]
-    set loads [lmap t [$net getITerms] {expr {[$t isInputSignal] ? $t : [continue]}}]
+    if {[string match *stage_1* [$inst getName]]} {
+        set net [through_gates $out $::scan_stage_depth 1]
+    } else {
+        set net [through_gates $out 1 0]
+    }
+    set loads [functional_loads $net]
     if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
     set load [lindex $loads 0]
     set other [$load getInst]
@@ -90,6 +117,27 @@ foreach inst [concat {*}[dict values $domains]] {
     dict set ::scan_next_stage $inst $other
     dict set ::scan_has_previous $other 1
 }
+
+# Stop unless every synchronizer's first stage leads straight into its own
+# second stage, because a chain that ends on a first stage, or an unrelated
+# flop after it, loads the flop that may go metastable
+set synchronizers 0
+foreach inst [concat {*}[dict values $domains]] {
+    set name [$inst getName]
+    if {![string match *stage_1* $name]} continue
+    set partner [$block findInst [string map {stage_1 stage_2} $name]]
+    if {$partner eq "NULL"} {
+        error "tile_scan_stitch: no second stage after $name"
+    }
+    if {![dict exists $::scan_next_stage $inst] || [dict get $::scan_next_stage $inst] ne $partner} {
+        error "tile_scan_stitch: $name is not linked to its second stage"
+    }
+    incr synchronizers
+}
+if {$synchronizers == 0} {
+    error "tile_scan_stitch: no synchronizer first stage found"
+}
+puts "tile_scan_stitch: $synchronizers synchronizer first stages lead into their second stages"
 
 # Segments start at a flop with no previous stage
 proc segments_of {flops} {
@@ -172,7 +220,7 @@ proc port_input_net {name} {
         set net [odb::dbNet_create $block $name]
         $bterm connect $net
     }
-    return [through_one_gate $net]
+    return [through_gates $net 1 0]
 }
 
 # Connect the enables, once: a later stitch keeps the enable's buffer tree
