@@ -10,7 +10,6 @@ include tests/scan_top.mk
 include tests/targets.mk
 include tests/power.mk
 include tests/function.mk
-include eco/case_match/eco.mk
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -38,7 +37,6 @@ ci:
 	@declare -A lanes; \
 	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-top & lanes[$$!]=ci-function-top; \
 	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-tile & lanes[$$!]=ci-function-tile; \
-	$(MAKE) --no-print-directory -j1 -f tests/function.mk ci-function-eco & lanes[$$!]=ci-function-eco; \
 	$(MAKE) --no-print-directory -j1 ci-layout & lanes[$$!]=ci-layout; \
 	failed=""; for pid in $${!lanes[@]}; do wait $$pid || failed="$$failed $${lanes[$$pid]}"; done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
@@ -101,6 +99,7 @@ ci-tile:
 	$(MAKE) tile-scan-check-fails CHECK_STAGE=3_3_place_gp
 	$(MAKE) tile-vt-check CHECK_STAGE=3_3_place_gp
 	$(MAKE) tile-vt-check-fails CHECK_STAGE=3_3_place_gp
+	$(MAKE) tile-stitch-check tile-stitch-check-fails TILE_STAGE=3_3_place_gp
 	$(MAKE) tile-early
 
 # Top synthesis against the globally placed tile's views, and its early sign-off
@@ -109,131 +108,91 @@ ci-top:
 	$(MAKE) top-synth
 	$(MAKE) top-early
 
-# Release 1.1.1: both levels of release 1.0 from the sources to their routed
-# databases, the case-match ECO of both on them, its views, and sign-off of
-# both ECO levels with every own check. make signoff writes the record
-# (--record), make release compares with the committed one (--release), and
-# sign-off takes only one of the two in a run. The schedule follows the
-# steps' measured times and memory (README): the tile ECO's sign-off and own
-# checks run beside release 1.0's top layout, and the top ECO's own checks
-# beside its sign-off, so that at most one top-level sign-off or drop session
-# runs at a time. Two makes that read the flows at once would race on their
-# content stamps, so a side step either runs the sign-off command or a make
-# in the ECO's copy, which keeps stamps of its own. Every check runs, and the
-# target fails at the end if any failed.
+# Both levels from the sources to GDS and views, the sign-off of each and
+# every own check. make signoff writes the record (--record), make release
+# compares with the committed one (--release), and sign-off takes only one
+# of the two in a run. The schedule follows the steps' measured times and
+# memory (README): the tile's sign-off runs beside the top's layout, and the
+# own checks and the top's sign-off start once those end, so that at most
+# one top-level sign-off or drop session runs at a time. Two makes that read
+# the flows at once would race on their content stamps, so only one side
+# step at a time is a make. Every check runs, and the target fails at the
+# end if any failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SIDE_THREADS ?= 6
-SIGNOFF_OWN_THREADS ?= 3
+SIGNOFF_OWN_THREADS ?= 4
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_STEPS := $(SIGNOFF_LOGS)/steps.tsv
 SIGNOFF_FLAG ?= --record
 SIGNOFF_RUN = $(if $(filter --release,$(SIGNOFF_FLAG)),release,signoff)
-ECO_OWN_TILE := targets-tile tile-scan-final tile-ir-virus tile-ir-workload tile-ir-fails
-ECO_OWN_TOP := targets-top top-scan-final top-ir-virus top-ir-workload top-sram-check top-sram-check-fails
+SIGNOFF_OWN := targets-tile tile-scan-final tile-stitch-final tile-ir-virus tile-ir-workload tile-ir-fails \
+    targets-top top-scan-final top-ir-virus top-ir-workload top-sram-check top-sram-check-fails
 
 # $(call step,name): the step's wall time and peak memory go to the steps table
 step = python3 scripts/step_monitor.py $(SIGNOFF_STEPS) $(1) --
 
-.PHONY: signoff release release-run release-tile-side release-tile-check release-tile-own \
-        release-top-layout release-top-check release-top-own
+.PHONY: signoff release release-run release-side release-tile-check release-top-layout release-top-check release-own \
+        signoff-tile-layout signoff-top-layout
 signoff:
 	$(MAKE) release-run SIGNOFF_FLAG=--record
-	@echo "signoff: both ECO levels signed off with their record written, and every own check passed"
+	@echo "signoff: both levels signed off with their record written, and every own check passed"
 
 release:
 	$(MAKE) release-run SIGNOFF_FLAG=--release
-	@echo "release: both ECO levels pass the release bars against the record, and every own check passed"
+	@echo "release: both levels pass the release bars against the record, and every own check passed"
 
 release-run:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed $(SIGNOFF_STEPS)
-	$(call step,tile-1.0-layout) $(MAKE) signoff-tile-layout
-	$(call step,tile-eco-layout) $(MAKE) eco-case-tile
-	$(MAKE) -j 3 release-top-layout release-tile-check release-tile-own
-	$(call step,top-eco-layout) $(MAKE) eco-case-top
-	$(call step,eco-views) $(MAKE) eco-case-views
-	$(call step,eco-overflow) $(MAKE) eco-case-overflow
-	$(MAKE) -j 2 release-top-check release-top-own
+	$(call step,tile-layout) $(MAKE) signoff-tile-layout
+	$(MAKE) -j 3 release-side
 	@column -t $(SIGNOFF_STEPS)
 	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "$(SIGNOFF_RUN): failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
 
-release-top-layout:
-	$(call step,top-1.0-layout) $(MAKE) signoff-top-layout
+# The tile's sign-off and the top's layout side by side, then the top's
+# sign-off and the own checks
+release-side: release-tile-check release-top-check release-own
 
-# $(call eco_signoff,level,jobs): one ECO level's sign-off, logged, and its failure noted
-define eco_signoff
+release-top-layout:
+	$(call step,top-layout) $(MAKE) signoff-top-layout
+
+# $(call level_signoff,level,jobs): one level's sign-off, logged, and its failure noted
+define level_signoff
 	-$(call step,$(1)-signoff) $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAG) -j $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	    status=$$?; tail -3 $(SIGNOFF_LOGS)/$(1).log; \
 	    [ $$status -eq 0 ] || echo "sign-off of $(1) ($(SIGNOFF_FLAG))" >> $(SIGNOFF_LOGS)/failed
 endef
 
-# $(call eco_own,targets): the own checks in the ECO's copy, one after another
-define eco_own
-	@for target in $(1); do \
-	    echo "$(SIGNOFF_RUN): own check $$target of the case-match ECO"; \
-	    $(call step,eco-$$target) $(ECO_CASE_MAKE) -j1 $$target TOP_VT="$(ECO_CASE_TOP_VT)" THREADS=$(SIGNOFF_OWN_THREADS) \
-	        > $(SIGNOFF_LOGS)/eco-$$target.log 2>&1 \
-	        || { tail -5 $(SIGNOFF_LOGS)/eco-$$target.log; echo "$$target of the case-match ECO" >> $(SIGNOFF_LOGS)/failed; }; \
-	done
-endef
-
 release-tile-check:
-	$(call eco_signoff,evt_tile-case_match,$(SIGNOFF_SIDE_THREADS))
+	$(call level_signoff,evt_tile,$(SIGNOFF_SIDE_THREADS))
 
-release-tile-own:
-	$(call eco_own,$(ECO_OWN_TILE))
+release-top-check: release-top-layout release-tile-check
+	$(call level_signoff,evt_top,$(SIGNOFF_THREADS))
 
-release-top-check:
-	$(call eco_signoff,evt_top-case_match,$(SIGNOFF_THREADS))
-
-release-top-own:
-	$(call eco_own,$(ECO_OWN_TOP))
-
-# Release 1.0 at its own commit 949203d, or here: both levels from the
-# sources to GDS and the sign-off of each, then the own checks of both. The
-# tile's sign-off runs beside the top's layout, and the own checks beside
-# the top's sign-off. The case-match ECO's frozen check holds it to these
-# layouts, so make signoff does not sign them off again.
-SIGNOFF_OWN_TILE := targets-tile tile-scan-final
-SIGNOFF_OWN_TOP := targets-top top-scan-final power-maps tile-ir-fails top-sram-check-fails
-.PHONY: signoff-1.0 signoff-tile-layout signoff-tile-check signoff-top-layout signoff-top-check signoff-own
-signoff-1.0:
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed
-	$(MAKE) signoff-tile-layout
-	$(MAKE) -j 2 signoff-tile-check signoff-top-layout
-	$(MAKE) -j 2 signoff-top-check signoff-own
-	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff-1.0: failed:"; sed 's/^/  /' $(SIGNOFF_LOGS)/failed; exit 1; fi
-	@echo "signoff-1.0: both levels of release 1.0 signed off, and every own check passed"
+release-own: release-top-layout
+	@for target in $(SIGNOFF_OWN); do \
+	    echo "$(SIGNOFF_RUN): own check $$target"; \
+	    $(call step,$$target) $(MAKE) --no-print-directory -j1 $$target THREADS=$(SIGNOFF_OWN_THREADS) \
+	        > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
+	        || { tail -5 $(SIGNOFF_LOGS)/$$target.log; echo "$$target" >> $(SIGNOFF_LOGS)/failed; }; \
+	done
 
 signoff-tile-layout:
 	$(MAKE) -j1 tile-place THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) -j1 tile-final THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) -j1 tile-views-final tile-picture
 
-signoff-tile-check:
-	-$(SIGNOFF) run signoff/evt_tile.toml --record -j 6 > $(SIGNOFF_LOGS)/evt_tile.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_tile.log; \
-	    [ $$status -eq 0 ] || echo "sign-off of evt_tile" >> $(SIGNOFF_LOGS)/failed
-
 signoff-top-layout:
 	$(MAKE) -j1 top-synth top-place THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) -j1 top-final THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) -j1 top-picture TOP_STAGE=6_final
 
-signoff-top-check:
-	-$(SIGNOFF) run signoff/evt_top.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/evt_top.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_LOGS)/evt_top.log; \
-	    [ $$status -eq 0 ] || echo "sign-off of evt_top" >> $(SIGNOFF_LOGS)/failed
-
-signoff-own:
-	@for target in $(SIGNOFF_OWN_TILE) $(SIGNOFF_OWN_TOP); do \
-	    echo "signoff-1.0: own check $$target"; \
-	    $(MAKE) --no-print-directory -j1 $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
-	        || { tail -5 $(SIGNOFF_LOGS)/$$target.log; echo "$$target" >> $(SIGNOFF_LOGS)/failed; }; \
-	done
-
 # Scan shift through the final layout of each level, and its failing case
 tile-scan-final:
 	$(MAKE) tile-scan-check tile-scan-check-fails CHECK_STAGE=6_final
+
+# Synchronizer stages in the final tile's chains, and the stitch's guard
+tile-stitch-final:
+	$(MAKE) tile-stitch-check tile-stitch-check-fails TILE_STAGE=6_final
 
 top-scan-final:
 	$(MAKE) top-scan-check top-scan-check-fails TOP_SCAN_STAGE=6_final

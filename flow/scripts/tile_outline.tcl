@@ -19,9 +19,13 @@ set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
 set margin $::env(OUTLINE_MARGIN)
 set core_width [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $area / $utilization)) / 4.0}]
 
-# Snap the die width to five sites so that both edges fall on the site and row grids
+# Snap the die width to five sites so that both edges fall on the site and row grids,
+# or keep the width given, which the top's floorplan is built on
 set step 0.27
 set die_width [expr {$step * round(($core_width + 2.0 * $margin) / $step)}]
+if {[info exists ::env(OUTLINE_DIE_WIDTH)]} {
+    set die_width $::env(OUTLINE_DIE_WIDTH)
+}
 set die_height [expr {2.0 * $die_width}]
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 set core_area [expr {($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin)}]
