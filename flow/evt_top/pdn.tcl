@@ -30,7 +30,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.632 -pitch 10.8 -off
 # M8 and M9 carry power only, so they are filled densely, every strap at
 # least 1 um from the next as wide metal needs. M8 alternates the nets every
 # 2.7 um. M9 straps are 2 um wide, the widest the rules allow, and alternate
-# every 3.125 um, a VSS and VDD pair centred on every bump column and three
+# every 3.125 um, a VSS and VDD pair centred on every bump column and seven
 # more between two, so that a 16 um pad lands on both nets twice. The offset
 # gives the centre of a pair's first strap, which is VSS.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
