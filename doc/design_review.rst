@@ -46,9 +46,9 @@ described in Protocol model.
        result needs four, so any copy or imbalance costs issue slots. A mux needs five. A stream of
        64-bit multiplies fills the multiplier three cycles in every two.
      - high
-     - Placement rules for the loader, write queues with forwarding, a mux issues once in three
-       cycles, host bank access only while stopped, sensitivity entries of five wakes, walker k shared
-       by ports 2k and 2k+1, ``op_ready`` paces multiplies.
+     - Placement rules for the loader, write queues with forwarding, a mux issues once in two or
+       three cycles, host bank access only while stopped, sensitivity entries of five wakes, walker
+       k shared by ports 2k and 2k+1, ``op_ready`` paces multiplies.
      - ``test=workload`` (sustained figure, goal 3.95), ``test=virus`` (rate figure),
        ``test=placement`` (cost of a broken rule, multiply stream)
    * - 5

@@ -148,16 +148,19 @@ ends two cycles after it is released.
 Reset alone    Clears                                                    Keeps
 ============== ========================================================= ==============================
 ``rst_n``      the ready, busy and update counts, buffers, write         every SRAM's contents and the
-               queues, walkers, the memory controller, the scheduler     ring's registers
+               queues, walkers, the memory controller, the scheduler,    ring's registers
+               the host controller's command and response registers
                and the tiles' main-domain state. The applied
                configuration returns to its defaults and is loaded
-               again from the ring's shadows if they hold one.
+               again from the ring's shadows, unless a ring reset has
+               come since the last ring update.
 ``ring_rst_n`` the ring's shift registers, and it lowers the transfer    the shadows and the main
                request                                                   domain's applied configuration
 ============== ========================================================= ==============================
 
-No port accepts a transfer while the logic behind it is in reset: ``host_in_ready`` and each tile's
-``op_ready`` stay low while ``rst_n`` is held.
+``host_in_ready`` and each tile's ``op_ready`` fall when ``rst_n`` acts and stay low until it ends. A
+beat taken before the reset acts is lost if its command has not been carried out, and so is a response
+that the host has not taken.
 
 The wire from each reset port to the first stage of every synchronizer is bounded to one main clock
 period, 909 ps, counted from the port with no clock insertion at either end, and with no hold check.

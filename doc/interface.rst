@@ -74,7 +74,8 @@ Code   Name   Reads Result
 0x10   SHL    a b   X in all w bits if b has an unknown bit in [63:0]; else a shifted left by
                     b (all 64 bits of b, unsigned), zeros shifted in, 0 if b >= w
 0x11   SHR    a b   as SHL, shifted right, zeros shifted in
-0x12   SRA    a b   as SHR, with copies of a's bit w-1 (its four-state value) shifted in
+0x12   SRA    a b   as SHR, with copies of a's bit w-1 (its four-state value) shifted in, and w
+                    copies of bit w-1 if b >= w
 0x13   SLICE  a     bits [imm+w-1:imm] of a taken over all 64 bits, four states copied; bits past
                     bit 63 are X
 0x14   CAT    a b   {a, b[imm-1:0]} over w bits, four states copied (imm = 0 gives a)
@@ -82,8 +83,8 @@ Code   Name   Reads Result
                     the bit of b where b and c hold the same known bit, else X
 0x16   MERGE  a b   each bit is a's bit where a and b hold the same known bit, else X
 0x17   MRD    a     modeled-memory read: the word at memory address a[8:0] (bit 8 selects the
-                    memory bank), as stored and not masked; all w bits X if a[8:0] has an
-                    unknown bit
+                    memory bank), as stored and not masked; all w bits X, as a kind 0 result,
+                    if a[8:0] has an unknown bit
 0x18   MWR    a b   modeled-memory write, always nonblocking: the word at address a[8:0] becomes
                     b masked to w bits at the next update region; dropped if a[8:0] has an
                     unknown bit
@@ -242,12 +243,13 @@ Bits    Field     Meaning
 [11:5]  slot      slot of the operation (kinds 0, 1 and 2)
 [20:12] dst       destination address
 [30:21] sens      sensitivity pointer
-[39:31] maddr     modeled-memory address (kinds 2 and 3)
+[39:31] maddr     modeled-memory address (kind 2 and kind 3 memory writes)
 ======= ========= =================================================================
 
 Field values that the table leaves open: kinds 1 and 2 carry ``changed`` at 0. A kind 3 memory write
-carries ``changed`` at 1, its address in both ``dst`` and ``maddr``, and slot 0. ``res_data`` is not
-defined while ``res_valid`` is low.
+carries ``changed`` at 1, its address in both ``dst`` and ``maddr``, and slot 0. Any other field that
+the table does not give for a kind is free, and so is ``res_data`` of a kind 1 result. ``res_data`` is
+not defined while ``res_valid`` is low.
 
 Result kinds:
 
@@ -296,9 +298,11 @@ Host port
 ---------
 
 The host sends a command beat, and for a write a data beat after it. A command that answers sends one
-response beat on ``host_out``. Beats are taken in order. A memory, wake or start command that arrives
-while the engine runs waits in the command register, with ``host_in_ready`` low, until the time step
-ends. Status, probe and clear commands act at once. ``host_in_ready`` is low during a main reset.
+response beat on ``host_out``. Beats are taken in order. ``host_in_valid`` and ``host_in_data`` stay
+unchanged from the cycle in which a beat is offered until it is taken. A memory, wake or start command
+that arrives while the engine runs waits in the command register, with ``host_in_ready`` low, until the
+time step ends. Status, probe and clear commands act at once. The integration notes (Resets) give the
+port's behaviour around a main reset.
 
 Command beat:
 
@@ -312,6 +316,8 @@ Bits     Field    Meaning
 [29:20]  probe    probe B as {port [2:0], slot [6:0]} for the probe command
 ======== ======== ==========================================================
 
+Bits that a command does not use are ignored.
+
 Commands:
 
 ==== ============ ==================================================================================
@@ -324,14 +330,15 @@ Code Name         Action
 4    start        starts a time step
 5    status       responds with the status word
 6    clear        clears the sticky errors
-7    probe        arms the probe on A = {port, address[6:0]} and B = ``probe``, for the next step
+7    probe        arms the probe on A = {port, address[6:0]} and B = ``probe``
 8    perf         responds with the performance word
 ==== ============ ==================================================================================
 
 Other codes are ignored and respond with nothing, and a read or write of targets 4 to 7 reads zero or
 is dropped. The host port takes one beat every second cycle, and responses leave at the same rate. A
-start command begins the step eleven cycles after the last memory or wake command, so that the ports'
-quiet flags already show the wakes.
+start command is carried out once eleven cycles have passed since the last memory or wake command was
+carried out, so that the ports' quiet flags already show the wakes. The step, its cycle count and the
+probe cycles begin then.
 
 Status word:
 
@@ -346,24 +353,27 @@ Bits      Meaning
 [63:32]   time steps ended since the main reset
 ========= ====================================================================
 
+Other bits read 0.
+
 Performance word (of the last time step, or of the running one so far):
 
 ========= ==============================================================================
 Bits      Meaning
 ========= ==============================================================================
 [31:0]    operations started (beat 0 sent) on all ports
-[63:32]   cycles from the start command to the end of the step
+[63:32]   cycles from the start of the step to its end
 [79:64]   probe: cycle of A's first beat 0 after start
 [95:80]   probe: cycle of A's first result at its port
 [111:96]  probe: cycle of B's first beat 0 after A's first result
 [127:112] zero
 ========= ==============================================================================
 
-Probe cycles count from the start command, saturate at 0xFFFE and read 0xFFFF when the event has not
-happened. The probe slots are taken at start, so a probe command during a step applies to the next. A beat 0
-and a result are timed at the port's registers, so the tile's own latency from its input register to
-its result register is ``result - beat0 - 2`` and the wake-up latency from the result register to the
-woken operation's input register is ``B - result + 2``.
+Probe cycles count from the start of the step, saturate at 0xFFFE and read 0xFFFF when the event has
+not happened. The probe slots are taken when a step starts, so a probe command during a step applies to
+the next. The probe stays armed until the next probe command. After a main reset, A and B are slot 0 of
+port 0. A beat 0 and a result are timed at the port's registers, so the tile's own latency from its
+input register to its result register is ``result - beat0 - 2`` and the wake-up latency from the result
+register to the woken operation's input register is ``B - result + 2``.
 
 Configuration ring
 ------------------

@@ -69,21 +69,21 @@ Multiply queue and op_ready
 Multiplies wait in order in a queue in front of the multiplier. Other operations never wait for a
 multiply. ``op_ready`` is computed at each edge from the room left in the tile, so that the operation
 being received and one more whole operation can always be taken (Interfaces and registers, Operation
-link). At ``MUL_WIDTH`` 32 a stream of 64-bit multiplies alone runs at one every 3.39 cycles
-(``test=placement``), paced by ``op_ready``, so a port holds one operation every second cycle only
-while at least about half of its operations are not 64-bit multiplies. One multiply to one other
-operation keeps ``op_ready`` high for all but about 0.7% of the cycles (``test=virus``).
+link). At ``MUL_WIDTH`` 32 ``op_ready`` paces a stream of 64-bit multiplies to the multiplier, which
+takes three passes for each (Issue rates), so a port holds one operation every second cycle only while
+at most two in three of its operations are 64-bit multiplies with known operands. One multiply to one
+other operation keeps ``op_ready`` high for all but about 0.7% of the cycles (``test=virus``).
 
 Nonblocking buffer
 ~~~~~~~~~~~~~~~~~~
 
 An operation with ``nb`` set, and every MWR, writes its result into a 16-entry buffer instead of
 returning it, and returns a kind 1 result at once so that its slot is freed. The buffer is keyed by
-destination address, and by memory address for MWR. An update to a key already held replaces the value
-and change flag of that entry. An update that finds the buffer full and no entry for its key is
-dropped, sets the tile's sticky overflow bit, and its kind 1 result carries the overflow flag, which
-sets the port's sticky overflow bit in the status word. At most 16 nonblocking destinations per port
-per region is a programming rule.
+destination address, and by memory address for MWR. A signal address and a memory address never share
+an entry. An update to a key already held replaces the value and change flag of that entry. An update
+that finds the buffer full and no entry for its key is dropped, sets the tile's sticky overflow bit,
+and its kind 1 result carries the overflow flag, which sets the port's sticky overflow bit in the
+status word. At most 16 nonblocking destinations per port per region is a programming rule.
 
 While ``upd_open`` is high the buffer drains oldest first, one entry a cycle while credits allow, each as
 a kind 3 result.
@@ -139,15 +139,17 @@ Issue rates
 The bank sequencer gives each bank one access a cycle, so two banks offer four accesses in every two
 cycles. An operation's reads are packed into read steps, at most one word a bank a step.
 
-======================================================== ==============================
-Operation                                                Cycles per issue, at best
-======================================================== ==============================
-two sources in opposite banks (A, B, old value)          2
-one source (A, old value)                                2
-two sources in the same bank                             3
-MUX (A, B, C, old value)                                 3
-64-bit MUL stream at ``MUL_WIDTH`` 32                    3.39, paced by ``op_ready``
-======================================================== ==============================
+=================================================== =============================================
+Operation                                           Cycles per issue, at best
+=================================================== =============================================
+two sources in opposite banks (A, B, old value)     2
+one source (A, old value)                           2
+two sources in the same bank                        3
+MUX (A, B, C, old value), A and B in opposite banks 2 with C and the old value in opposite banks,
+                                                    else 3
+64-bit MUL stream at ``MUL_WIDTH`` 32               3, paced by ``op_ready``, or as two sources
+                                                    when A or B has an unknown bit
+=================================================== =============================================
 
 The issue decode reads B for every code whose row in the opcode table reads b. CASEZ, CASEX, WEQ and
 WNE (0x19 to 0x1C, new in release 1.1) read B and pack as two-source operations. A release 1.0 top
@@ -300,14 +302,9 @@ The clocks are asynchronous to each other. In shift mode the test controller dri
 both clock ports, and each chain stays in one clock domain.
 
 Each domain has its own reset, synchronized in that domain by two flops, and every flop resets
-synchronously. A main reset alone clears the ready, busy and update counts, the buffers, write queues,
-walkers, the memory controller and the scheduler. It keeps every SRAM's contents and the ring's
-registers. ``host_in_ready`` and ``op_ready`` are low while it is held, and the applied configuration
-returns to its defaults and is then loaded from the ring's shadows if they hold a configuration. A ring
-reset alone clears the ring's shift registers and lowers the transfer request. It keeps the shadows,
-because a request that is still crossing may be applied after the reset, and it must then find the
-configuration that it announced. The main domain keeps its applied configuration until the next
-update.
+synchronously. What each reset clears and keeps, and how the ports behave around it, is given in the
+integration notes (Resets). A ring reset keeps the shadows, because a request that is still crossing
+may be applied after the reset, and it must then find the configuration that it announced.
 
 Both resets are asynchronous at the block's ports. Each is bounded from its port to the first stage
 of every synchronizer that it feeds, the top's and one in each tile, by one main clock period (909 ps),
@@ -328,12 +325,12 @@ Configuration crossing
 
 Configuration crosses from the ring to the main domain by a four-phase handshake. The request is high
 exactly while the shadows hold a configuration that may be applied. A ring update lowers the request if
-it is high, waits for the synchronized acknowledge to fall, loads the shadows from the shift register
-and raises the request. The main domain applies the shadows on the synchronized rise of the request
-and raises its acknowledge, and lowers the acknowledge when the request falls. A ring reset lowers the
-request, which is never an edge that applies anything, so a ring reset never changes the applied
-configuration. A main reset lowers the acknowledge, so a request that is still high is seen rising
-again and the shadows are applied after the reset.
+it is high, waits for the synchronized acknowledge to fall, loads the shadows from the bits that the
+update captured and raises the request. The main domain applies the shadows on the synchronized rise of
+the request and raises its acknowledge, and lowers the acknowledge when the request falls. A ring reset
+lowers the request, which is never an edge that applies anything, so a ring reset never changes the
+applied configuration. A main reset lowers the acknowledge, so a request that is still high is seen
+rising again and the shadows are applied after the reset.
 
 The handshake needs at least two ``clk`` edges in every ``ring_clk`` period, so that a request rise is
 synchronized before the ring domain can lower it. At 909 ps against 5 ns there are five.
@@ -480,8 +477,8 @@ ring operation also wakes nine leaves on other ports. Leaves are multiplies and 
 AAAA words whose results never change, so every port always has an operation to issue while the walkers
 and write queues keep room to spare. Two memory reads, one in each modeled-memory bank, hold the lowest
 slots of ports 0 and 7 and are woken from port 4. Multiplies and shifts issue about one to one, because a
-64-bit multiply takes 3.4 cycles in a stream and two multiplies to one shift would let the multiplier
-pace the port.
+64-bit multiply holds the multiplier for three cycles, and two multiplies to one shift would leave it no
+spare cycle at the port's peak rate.
 
 The virus holds no memory write. An MWR takes effect only in an update region, which opens after the
 whole engine has drained, and the queues and signal banks would then stand idle for 60 to 95 cycles.
