@@ -241,6 +241,8 @@
     bit [35:0] first, second, seen, readback;
     bit [127:0] status, perf;
     int k0, y0, z1, k2, y2, z3, k4, y4, z4, slot, src, dst, slot_p5, w, c;
+    int lone_tile;
+    bit [7:0] beat_errors;
     bit [63:0] entries [$];
     longint count_before;
     bit ended;
@@ -352,6 +354,27 @@
                                readback[ring_tile_bit(t, 0)]));
     end
 
+    // Lone beat 0 at tile 5 between steps
+    lone_tile = -1;
+`ifndef BENCH_PORTS_ONLY
+    // Force the tile's link inputs for one rising edge, so that no beat 1 follows. The port
+    // sends nothing here, so no slot waits for the dropped operation. Runs that see only the
+    // engine's ports skip this and expect every beat error bit clear.
+    lone_tile = 5;
+    clk_fall();
+    if (dut.u_port_5.u_issue.op_valid !== 1'b0)
+      check_failed("port 5 sends a beat in the cycle of the lone beat 0");
+    force dut.u_tile_5.op_valid = 1'b1;
+    force dut.u_tile_5.op_ctl = '0;
+    clk_fall();
+    release dut.u_tile_5.op_valid;
+    release dut.u_tile_5.op_ctl;
+    if (dut.u_port_5.u_issue.op_valid !== 1'b0)
+      check_failed("port 5 sends a beat in the cycle after the lone beat 0");
+    clk_fall();
+    $display("[%0t] lone beat 0 driven at tile %0d by cycle %0d", $realtime, lone_tile, cycle);
+`endif
+
     // Overflow every other tile too, so that each tile's status crosses to the ring
     for (int port = 0; port < PORTS; port++) begin
       if (port == 6)
@@ -366,10 +389,18 @@
     run_step("overflow on every tile", 4000, perf);
     check_state("overflow on every tile");
     ring_read_status(8'hFF, 8'h04, readback);
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < 8; t++) begin
       if (readback[ring_tile_bit(t, 1)] !== 1'b1)
         check_failed($sformatf("ring overflow bit of tile %0d reads %b after its overflow", t,
                                readback[ring_tile_bit(t, 1)]));
+      beat_errors[t] = readback[ring_tile_bit(t, 2)];
+      if (t == lone_tile && beat_errors[t] !== 1'b1)
+        check_failed($sformatf("ring beat error bit of tile %0d reads %b after a lone beat 0", t,
+                               beat_errors[t]));
+      if (t != lone_tile && beat_errors[t] !== 1'b0)
+        check_failed($sformatf("ring beat error bit of tile %0d is set", t));
+    end
+    $display("[%0t] ring beat error bits %08b after the overflow step", $realtime, beat_errors);
 
     host_clear();
     model.clear_sticky();
