@@ -88,7 +88,7 @@ module evt_tile_operand (
     assign accept = pair & room;
 
     // Flag a lone beat and a beat that finds no room
-    assign beat_error = (in_beat1 & ~pending) | (in_beat0 & pending) | (pair & ~room);
+    assign beat_error = (in_beat1 & ~pending) | (pending & ~in_beat1) | (pair & ~room);
 
     // Decode the width of the arriving beat
     wire [4:0] in_opcode = in_ctl[5:1];
