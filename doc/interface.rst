@@ -3,8 +3,7 @@ Interfaces and registers
 
 This guide gives every port, register and message format of Jarvis-EVT, and the outcome wherever two
 requests can meet on one address or resource. The function behind them is in the specification's
-sections on words and operations, the port pipeline and the scheduling protocol. The guide describes
-release 1.1 and marks what is new in it.
+sections on words and operations, the port pipeline and the scheduling protocol.
 
 Words
 -----
@@ -89,18 +88,16 @@ Code   Name   Reads Result
                     b masked to w bits at the next update region; dropped if a[8:0] has an
                     unknown bit
 0x19   CASEZ  a b   1 bit: 1 if every bit position where neither a nor b is Z holds the same state
-                    in both (0, 1 or X), else 0 (never X). New in release 1.1
+                    in both (0, 1 or X), else 0 (never X)
 0x1A   CASEX  a b   1 bit: 1 if every bit position where neither a nor b is X or Z holds the same
-                    known bit in both, else 0 (never X). New in release 1.1
+                    known bit in both, else 0 (never X)
 0x1B   WEQ    a b   1 bit: positions where b is X or Z are wildcards. 0 if some other position
                     holds known bits that differ, else X if some other position of a is X or Z,
-                    else 1. New in release 1.1
-0x1C   WNE    a b   1 bit: the NOT of WEQ, X staying X. New in release 1.1
+                    else 1
+0x1C   WNE    a b   1 bit: the NOT of WEQ, X staying X
 ====== ====== ===== =============================================================================
 
-Codes 0x1D to 0x1F are reserved, and the tile returns all w bits X for them as a normal result. In
-release 1.0 the reserved range is 0x19 to 0x1F, so a release 1.0 part returns all w bits X for
-CASEZ, CASEX, WEQ and WNE.
+Codes 0x1D to 0x1F are reserved, and the tile returns all w bits X for them as a normal result.
 
 The old value is read for every operation and is the word at ``dst`` when the operation's reads are
 made. A result is changed when any of its 128 bits differs from the old value.

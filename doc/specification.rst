@@ -10,7 +10,7 @@ link. The port writes the result back, a sensitivity walker reads the list of th
 the woken operations become ready. Peak rate is four operations per cycle.
 
 Formats, ports and registers are in the interface guide (Interfaces and registers). This guide gives
-the behaviour behind them. It describes release 1.1 and marks what is new in it.
+the behaviour behind them.
 
 Time steps
 ----------
@@ -41,16 +41,15 @@ returns one result for it. Its units are:
 
 - operand stage: beat registers, width masking and sign extension;
 - logic, reduction and compare, with the case-match compares CASEZ, CASEX, WEQ and WNE beside EQ and
-  CEQ (new in release 1.1);
+  CEQ;
 - add and multiply, with a ``MUL_WIDTH`` x ``MUL_WIDTH`` multiplier that accepts one pass a cycle;
 - shift and part-select;
 - mux and X-merge;
 - result stage: width mask, change flag, the nonblocking buffer and the result link.
 
 The execute stage decodes the opcode (Interfaces and registers, Opcode table). Codes 0x19 to 0x1C
-(new in release 1.1) select the logic unit's one-bit result, formed in the same stage as EQ's, so
-their latency is EQ's. Codes above 0x1C are reserved and return all w bits X as a normal result. In
-release 1.0 the reserved decode takes every code above 0x18.
+select the logic unit's one-bit result, formed in the same stage as EQ's, so their latency is EQ's.
+Codes above 0x1C are reserved and return all w bits X as a normal result.
 
 Latency
 ~~~~~~~
@@ -152,8 +151,7 @@ MUX (A, B, C, old value), A and B in opposite banks 2 with C and the old value i
 =================================================== =============================================
 
 The issue decode reads B for every code whose row in the opcode table reads b. CASEZ, CASEX, WEQ and
-WNE (0x19 to 0x1C, new in release 1.1) read B and pack as two-source operations. A release 1.0 top
-reads no B for them.
+WNE (0x19 to 0x1C) read B and pack as two-source operations.
 
 Writes
 ~~~~~~
@@ -348,7 +346,9 @@ Test and clock gating
 ---------------------
 
 Both levels are full scan with ASAP7's mux-D scan flops, which have only an inverted output, so chains
-invert. Chains are stitched by placement within each clock domain. The tile has two ``clk`` chains and
+invert. Chains are stitched by placement within each clock domain, and a synchronizer's first stage
+is always followed in its chain by its own second stage, so that its output loads no other flop. The
+tile's flow stops if a stitch breaks that rule. The tile has two ``clk`` chains and
 one ``ring_clk`` chain. At the top, ``scan_in[t]`` of t = 0 to 7 enters tile t's first ``clk`` chain,
 which continues into its second and through the top's registers of port t to ``scan_out[t]``.
 ``scan_in[8]`` runs through every tile's ring chain in ring order and then the top's ring registers
@@ -500,54 +500,3 @@ Figure                           Meaning
 ``virus_sram_idle_max``          longest idle run of any SRAM, in cycles, at most 64
 ``virus_sram_per_cycle_min``     accesses per cycle of the least busy SRAM
 ================================ ==============================================================
-
-Release 1.1 by ECO
-------------------
-
-Release 1.1 adds the case-match operations CASEZ, CASEX, WEQ and WNE (Interfaces and registers,
-Opcode table) to both levels. Release 1.0 is signed off and its layout must not move, so release 1.1
-is made as a functional ECO on the routed release 1.0 databases of the tile and the top. The
-documents describe release 1.1 directly, with its additions marked.
-
-At the tile, the logic unit forms the four results and the execute stage's reserved decode narrows to
-codes above 0x1C. At the top, each port's issue decode reads B for the four codes. No register, port,
-pin or pin order changes at either level, and the tile's outline stays as it is, so the top's
-floorplan does not change.
-
-The ECO is made as follows:
-
-- Release 1.0's RTL, scripts and databases stay as they are, and ``make`` still rebuilds release 1.0.
-  The change to the RTL, the reference model and the testbench is a patch in ``eco/case_match/``,
-  which ``make`` applies to a copy of the project. The ECO builds in that copy's folders.
-- The patched RTL is written so that the routed logic can stay. For the four codes the first stage
-  takes bit 0 of its word and its unknown plane from the logic unit's one-bit result, and keeps the
-  word's upper bits as release 1.0 forms them, since the second stage masks the result to one bit.
-- At each level the change is mapped by synthesis as a module of its own, whose inputs are nets of
-  the routed database: register outputs and next states, and the queue's read data at the top. A
-  script finds these by register and pin name, adds the mapped cells, and hands the next-state pins
-  of the changed registers (the first stage's bit 0 and its flags at the tile, each port's ``rem_b``
-  at the top) to the new logic. Equivalence of each level with the resynthesized patched RTL is
-  proved at sign-off.
-- The tile's change reads the operand registers' inverted outputs (the scan flops' QN nets), and
-  its mapping folds the inversion into its first gates. Each port's five cells at the top stand
-  beside its issue registers, where the nets they read already run.
-- New cells stand only where fillers stood. Every filler is taken out while the new cells are
-  legalized around the locked release 1.0 cells, those that no new cell covers are put back in their
-  places, and the sites left beside the new cells are filled after routing.
-- No release 1.0 cell moves. A release 1.0 cell is resized only within its own footprint, by a swap
-  from the regular to the low threshold flavour on paths that the change left short of their target,
-  and at the top also from the low to the super-low threshold flavour.
-- The touched nets are routed incrementally, globally and then in detail, on the layers and margins
-  of the level's own flow.
-- The top's ECO takes the tile ECO's views. The tile in the top's merged GDS is checked equal to the
-  tile ECO's GDS, and that check fails on the release 1.0 tile, so a release 1.0 tile of the same
-  name cannot end up in a release 1.1 top.
-- Each level has its own sign-off configuration for the ECO, ``evt_tile-case_match`` and
-  ``evt_top-case_match``. Each holds the locked limits of its level, a ``[frozen]`` table whose start
-  is the routed release 1.0 database, and its own targets: cells added, bounded by the mapped change,
-  and no cell moved. The frozen table keeps pins, pin order, outline, placement and the clock tree.
-  Its check leaves fillers out, and the table gives that reason.
-
-Both levels ship together, because a release 1.0 top reads no B for the four codes. The cells added,
-the slacks of the compare stage and of the top's issue decode, and the sign-off results are in the ECO
-record in runs/.
