@@ -367,10 +367,15 @@
     force dut.u_tile_5.op_valid = 1'b1;
     force dut.u_tile_5.op_ctl = '0;
     clk_fall();
-    release dut.u_tile_5.op_valid;
-    release dut.u_tile_5.op_ctl;
+
+    // Force op_valid low for the next edge rather than release it now, because a released
+    // net can keep its forced value until the next edge in Verilator
+    force dut.u_tile_5.op_valid = 1'b0;
     if (dut.u_port_5.u_issue.op_valid !== 1'b0)
       check_failed("port 5 sends a beat in the cycle after the lone beat 0");
+    clk_fall();
+    release dut.u_tile_5.op_valid;
+    release dut.u_tile_5.op_ctl;
     clk_fall();
     $display("[%0t] lone beat 0 driven at tile %0d by cycle %0d", $realtime, lone_tile, cycle);
 `endif
