@@ -203,9 +203,13 @@ foreach entry $hung {
 # nearby leaves
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# Stitch the top's scan chains behind the finished tree, then buffer the
-# scan enable, which now reaches every top flop
+# Stitch the top's scan chains behind the finished tree, and balance
+# again, because each chain's last flop now drives its scan_out port and
+# so counts as a port register
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Buffer the scan enable, which now reaches every top flop
 repair_design
 
 # Repair timing with the macro clocks in place
