@@ -61,3 +61,8 @@ tile-eco-run-n,evt_tile,sign-off and release run of the case-match ECO,17.38,0,1
 top-eco-run-n,evt_top,release run of the case-match ECO,9.45,0,9.12,764 in a whole-die global route (513 for release 1.0),0,26464,2026-12-21-release-1.1-run.rst
 tile-eco-run-o,evt_tile,sign-off of the case-match ECO (make signoff of release 1.1.1),19.18,0,14.31,not measured,0,4645,2026-12-21-release-1.1.1-run.rst
 top-eco-run-o,evt_top,sign-off of the case-match ECO (make signoff of release 1.1.1),9.45,0,9.12,295 and 511 within 30 um of the spine centre (release 1.0 and ECO),0,26464,2026-12-21-release-1.1.1-run.rst
+tile-run-p,evt_tile,sign-off (make signoff of release 1.2),21.82,0,14.14,1,0,4600,2026-12-22-release-1.2-run.rst
+top-run-p,evt_top,sign-off failed on port register skew (64.0 ps),13.37,0,9.68,491,0,26558,2026-12-22-release-1.2-run.rst
+top-run-q,evt_top,layout as run R; sign-off ended by the memory killer,not run,not run,not run,not measured,not run,not measured,2026-12-22-release-1.2-run.rst
+tile-run-r,evt_tile,sign-off (make signoff of release 1.2),21.82,0,14.14,1,0,4600,2026-12-22-release-1.2-run.rst
+top-run-r,evt_top,sign-off (make signoff of release 1.2),14.18,0,9.59,623,0,26481,2026-12-22-release-1.2-run.rst
