@@ -4,7 +4,8 @@ Design review
 This table keeps every fault found by reading the plan against the requirements, with the fix that the
 specification now carries and the test or run that shows it. Rows 1 to 10 come from the review of the
 first plan, rows 11 to 14 from a second reading of the corrected plan, and rows 15 and 16 from the
-review of release 1.1, the case-match operations made by ECO. Later reviews add rows.
+review of release 1.1, whose case-match operations were made by ECO until release 1.2 took them
+into the sources. Later reviews add rows.
 
 Bench runs are named by their plusargs (``test=hazards`` is ``+test=hazards``). The protocol model is
 described in Protocol model.
@@ -133,10 +134,9 @@ described in Protocol model.
        interface guide still says that code 0x1B at w = 8 with a = b = 0 returns eight bits of X,
        while a release 1.1 part returns 1.
      - high
-     - The four new rows and the narrowed reserved range are written into the documents directly and
-       marked as new in release 1.1. Only the RTL, the reference model and the testbench are patched.
-     - ``test=operations`` of the patched testbench, which checks the interface guide's rows, the
-       worked example included, against the patched reference model and RTL
+     - The four new rows and the narrowed reserved range are written into the documents directly.
+     - ``test=operations``, which checks the interface guide's rows, the worked example included,
+       against the reference model and the RTL
    * - 16
      - A routed database has a filler in every empty site, and an upsized ASAP7 cell is wider than
        the one it replaces. Placing the new cells or upsizing a release 1.0 driver either moves a
@@ -148,7 +148,7 @@ described in Protocol model.
        ECO cells beside the release 1.0 driver.
      - The ECO sign-off's frozen check (cells moved 0); timing at SS and FF
 
-The review of release 1.1 left two points to the design. A release 1.0 tile merged into the release
-1.1 top under the same name is caught by checking the top's merged tile against the tile ECO's GDS.
-The slacks of the compare stage and of the top's issue decode have no figure in the plan, and the ECO
-record in runs/ reports them.
+The review of release 1.1 left two points to the design. In releases 1.1 and 1.1.1 a release 1.0
+tile merged into the top under the same name was caught by checking the top's merged tile against the
+tile ECO's GDS. The slacks of the compare stage and of the top's issue decode have no figure in the
+plan, and the run records in runs/ report them.

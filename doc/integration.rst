@@ -6,12 +6,11 @@ hardened ``evt_tile``. You place 48 copies on the die under the flip-chip bump a
 the bumps above it and connect its host port, configuration ring, clocks, resets and scan chains.
 Ports and registers are described in Interfaces and registers.
 
-Every figure below names the run that measured it, and the runs are recorded in ``runs/``. Run M
-(``make signoff`` at commit ``949203d``, release 1.0, closing-run record) is the latest of both
-levels, and "drop maps" is the record of the static drop maps, whose section on run M was made on its
-layouts. The closing run of ``2f4d7cc`` (closure record), tile-route-c and top-route-d are the runs
-before it; a figure from them or from an earlier run is marked with its run, and the outline and pins
-did not change between them. Run M built the same tile as the closing run of ``2f4d7cc``.
+Every figure below names the run that measured it, and the runs are recorded in ``runs/``. Run R
+(``make signoff`` at commit ``ddd7457``, release 1.2, its run record) is the latest of both levels,
+and its own checks include the static drop maps. Run M (release 1.0, closing-run record),
+tile-route-c and top-route-d are earlier runs. A figure from them is marked with its run, and the
+outline and pins did not change between them.
 
 Outline and pins
 ----------------
@@ -80,15 +79,15 @@ each run's power over its active step, at TT and 0.70 V.
 ======= ====== ============ ==================== ==================== ===============================
 Level   Share  Power, virus Virus, 1.25x         Sustained, 1.25x     Run
 ======= ====== ============ ==================== ==================== ===============================
-Top     2.25%  213.0 mW     VDD 1.429%,          VDD 1.401%,          run M, drop maps
-                            VSS 1.391%           VSS 1.383%
-Tile    0.75%  5.964 mW     VDD 0.386%,          VDD 0.376%,          run M, drop maps
-                            VSS 0.455%           VSS 0.423%
+Top     2.25%  213.4 mW     VDD 1.466%,          VDD 1.411%,          run R
+                            VSS 1.401%           VSS 1.392%
+Tile    0.75%  5.994 mW     VDD 0.425%,          VDD 0.413%,          run R
+                            VSS 0.459%           VSS 0.453%
 ======= ====== ============ ==================== ==================== ===============================
 
-The sustained run takes 191.9 mW at the top and 3.455 mW in a tile. Sign-off's own drop check, over the
-virus step at 1.0 times, reads 1.189% at the top and 0.360% in the tile (run M). The maps and
-their worst points are in the record of the drop maps.
+The sustained run takes 192.3 mW at the top and 3.484 mW in a tile. Sign-off's own drop check, over
+the virus step at 1.0 times, reads 1.200% at the top and 0.363% in the tile (run R). The record of
+the drop maps describes the method.
 
 Clocks
 ------
@@ -101,38 +100,38 @@ insertion, to put neighbouring copies' port registers on one edge.
 ============================================ ====================== ==================================
 Insertion delay of ``clk`` at SS             Figure                 Run
 ============================================ ====================== ==================================
-Top, mean over all its registers             531.4 ps               run M, sign-off, with the
+Top, mean over all its registers             503.0 ps               run R, sign-off, with the
                                                                     port's BUFx4 driver
-Tile, mean over its registers                239.1 ps               run M, sign-off, with the
+Tile, mean over its registers                237.2 ps               run R, sign-off, with the
                                                                     port's driver
-Tile, from its ``clk`` pin                   215.8 ps               run M, tile's views
+Tile, from its ``clk`` pin                   206.1 ps               run R, tile's views
 ============================================ ====================== ==================================
 
-At TT and FF the top's mean insertion is 388.0 and 305.2 ps, and the tile's 167.1 and 127.4 ps
-(run M, sign-off). The timing views carry it at every corner as ``min_clock_tree_path`` and
+At TT and FF the top's mean insertion is 364.4 and 284.9 ps, and the tile's 164.5 and 124.2 ps
+(run R, sign-off). The timing views carry it at every corner as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``.
 
 Inside the top, the SRAM and tile clock pins are clocked ahead of the registers that drive them. The
 flow aims at the planned advance; what each pin needs is set by its own paths, and the own check
 holds each pin inside the window that the setup slack at SS and the hold slack at FF of its paths
-allow (the specification's clock tree section). Every pin lies inside its window in run M.
+allow (the specification's clock tree section). Every pin lies inside its window in run R.
 
 ============== ================================ ========================== ==========================
-Clock pins     Planned advance                  Built, run M, at SS        Least room, run M
+Clock pins     Planned advance                  Built, run R, at SS        Least room, run R
 ============== ================================ ========================== ==========================
-38 SRAM clocks 55 ps at SS, 25 to 30 ps at FF   -28.9 to +56.4 ps          0.1 ps earlier (port 2's
-                                                                           queue read clock), 5.9 ps
-                                                                           later (walker 0's bank)
-8 tiles        215.8 ps, the tile's SS          188.8 to 198.8 ps          22.8 ps later, 33.2 ps
+38 SRAM clocks 55 ps at SS, 25 to 30 ps at FF   +6.4 to +99.0 ps           4.8 ps earlier (port 4's
+                                                                           queue read clock), 11.4
+                                                                           ps later (walker 1's bank)
+8 tiles        206.1 ps, the tile's SS          163.1 to 186.3 ps          21.8 ps later, 28.1 ps
                insertion                                                   earlier
 ============== ================================ ========================== ==========================
 
 ===== ================================================= ===================== ========================
 Level Port registers                                    Spread from the mean  Run
 ===== ================================================= ===================== ========================
-Top   host and ring ports, against 5% of the period     16.2 ps, ring 1.8 ps  run M, sign-off
-      (45.5 ps)
-Tile  all                                               within 27.7 ps        run M, sign-off
+Top   host, ring and scan ports, against 5% of the      18.3 ps               run R, sign-off
+      period (45.5 ps)
+Tile  all                                               within 17.8 ps        run R, sign-off
 ===== ================================================= ===================== ========================
 
 Resets
@@ -215,7 +214,7 @@ are open while ``scan_en`` is high. Hold ``scan_en`` low in the functional mode.
 ======== ============ ======== =========================================================================
 Chain    Shift clock  Length   Flops, in order from ``scan_in``
 ======== ============ ======== =========================================================================
-0 to 7   ``clk``      9,818    tile t's two ``clk`` chains (3,343 and 3,344), then port t's registers
+0 to 7   ``clk``      9,818    tile t's two ``clk`` chains (3,394 and 3,293), then port t's registers
                                (3,131)
 8        ``ring_clk`` 169      the ring chains of tiles 0 to 7 (16 each) in ring order, then the top's
                                ring registers (41)
@@ -223,9 +222,8 @@ Chain    Shift clock  Length   Flops, in order from ``scan_in``
 10, 11   ``clk``      2,387    the top's shared logic
 ======== ============ ======== =========================================================================
 
-The lengths are those of top-route-d, 85,875 flops in all, which the shift simulation of the final
-top traced. The tile's part of them comes from tile-route-b, an older run, whose chains tile-route-c
-kept.
+The lengths are those of run R, 85,875 flops in all, which the shift simulation of the final top
+traced. In every chain a synchronizer's first stage shifts into its own second stage.
 The longest chain sets the load time: 9,818 shifts at 10 ns take 98.2 us a pattern. The scan flops
 have only an inverted output, so a chain of odd length (8, 10 and 11) returns its pattern inverted.
 Chain 8 is the ring chain, timed against ``ring_clk``.
@@ -236,8 +234,8 @@ SRAM views and estimates
 The kit's SRAMs (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_128x64``) have one typical
 Liberty view, which is read at every corner: 218 ps access, 50 ps setup and 50 ps hold. The
 constraints derate their delays by 10%, so the design assumes 240 ps. The figures that rest on these
-views are therefore estimates. They are the top's setup and hold slacks (+6.8 ps at SS and +11.3 ps at
-FF in top-route-d), the SRAM clock advance, the top's timing views at every corner, and the power and
+views are therefore estimates. They are the top's setup and hold slacks (+14.2 ps at SS and +9.6 ps at
+FF in run R), the SRAM clock advance, the top's timing views at every corner, and the power and
 drop figures, in which each 256x128 SRAM counts at its 4 mW estimate. The kit gives these SRAMs no
 layout either, so they are empty cells in the top's GDS, and the die's own SRAM layout must replace
 them.
@@ -293,36 +291,9 @@ Rows        y (um)           Pins along the tile's east edge, north to south
 476 to 489  4.38 to 1.21     ring, resets and scan
 =========== ================ ==============================================================================
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the case-match operations (Interfaces and registers, Opcode table) by an ECO on the
-routed release 1.0 databases of both levels. Its outline, pins, pin order, placement of every release
-1.0 cell and clock tree are those of release 1.0, so the die's floorplan, bumps and clock tree do not
-change. Use the two levels of one release together, because a release 1.0 top reads no B for the four
-codes.
-
-``make eco-case-views`` writes the views of both ECO levels, in the same files and forms as release
-1.0's, into ``build/eco/case_match/src/build/views/``. It checks that the tile in the top's merged GDS
-equals the tile ECO's GDS, and sees that check fail against the release 1.0 tile. The top's views
-hold two super-low-threshold cells (``_134699_`` and ``_135049_``, on port 2's queue read address), so
-read the kit's SLVT Liberty and LEF with them.
-
-==================================== ========================= ========================= ==================
-Figure                               Release 1.0, run M        Release 1.1, ECO          Run
-==================================== ========================= ========================= ==================
-Tile ``clk`` insertion at SS, views  215.8 ps                  216.3 ps                  ECO, tile's views
-Tile setup, hold (sign-off)          +28.1 ps, +14.6 ps        +17.4 ps, +14.6 ps        ECO sign-off
-Tile power, virus step               5.894 mW                  6.007 mW                  ECO sign-off
-Top power, virus step                214.5 mW                  215.4 mW                  ECO sign-off
-Drop maps at 1.25 times, virus       top 1.429%, tile 0.455%   top 1.430%, tile 0.455%   ECO, drop maps
-Drop maps at 1.25 times, sustained   top 1.401%, tile 0.423%   top 1.402%, tile 0.423%   ECO, drop maps
-==================================== ========================= ========================= ==================
-
-Run N, the ``make signoff`` of release 1.1 from a fresh checkout, rebuilt release 1.0 and the ECO and
-gave the same figures, and the release runs of both ECO levels end SIGNOFF PASS.
-
-In release 1.1.1 the tile's change reads the operand registers' QN nets (run O, the ``make signoff``
-of ``4295872``). The tile's sign-off then reads +19.2 ps setup and +14.3 ps hold, and 6.000 mW in
-the virus step; its ``clk`` insertion at SS in the views stays 216.3 ps, and the other figures in
-the table are unchanged.
+Use the tile and the top of one release together. A top before release 1.1 reads no B for the
+case-match codes, and a tile before release 1.2 drops a beat 0 that no beat 1 follows without
+setting its sticky beat error.

@@ -383,7 +383,8 @@ Tile
 
 The tile is sized from its first synthesis. Its cell area of 3,800 um2 at 54% starting utilization,
 with the core twice as tall as it is wide and the rows and margins rounded to the site grid, gives an
-outline of 61.02 by 122.04 um (core 58.86 by 119.88 um). Clock tree, repair and hold buffers take the
+outline of 61.02 by 122.04 um (core 58.86 by 119.88 um). The flow holds the outline at that size,
+because the top's floorplan and the tile pin table are built on it. Clock tree, repair and hold buffers take the
 routed tile to 65.8% (Tile clock tree and routing, run B). Every one of the 490 signal ports lies on the
 east edge, in the order of the pin order file of the tile's flow, which the port slice copies so that
 the wires across the channel are straight. The beat and result registers are drawn to that edge. The
