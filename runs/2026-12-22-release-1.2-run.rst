@@ -65,8 +65,8 @@ no first stage is followed through its gates::
 
     Error: restitch.tcl, 10 tile_scan_stitch: u_main_reset.stage_1$_DFF_P_ is not linked to its second stage
 
-In runs P to R, which build the same tile, both stitches report ``6 synchronizer first stages lead into their second stages``, and the
-chain reader on the final tile reads all six in front of their second stages. The links found after
+In runs P to R, which build the same tile, both stitches report ``6 synchronizer first stages lead
+into their second stages``, and the chain reader on the final tile reads all six in front of their second stages. The links found after
 the clock tree are now those of the first stitch, so the chains hold longer fixed segments and the
 two ``clk`` chains split 3,394 and 3,293 flops (3,343 and 3,344 before). The shift time of chains 0
 to 7 at the top, which hold both, does not change.
